@@ -1,0 +1,43 @@
+{
+  "top": "demb",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/band_input.sv",
+    "rtl/band_table.sv",
+    "rtl/band_limiter.sv",
+    "rtl/band_cmul.sv",
+    "rtl/band_ctrl.sv",
+    "rtl/demb_band.sv",
+    "rtl/demb_rst.sv",
+    "rtl/demb_regport.sv",
+    "rtl/demb_regs.sv",
+    "rtl/demb_merge.sv",
+    "rtl/demb_stitch.sv",
+    "rtl/demb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "clk_cfg", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "demb_tb",
+    "files": ["tb/demb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/demb_model.py",
+  "macros": ["demb_band", "fakeram_32x46", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/demb_func.sdc", "constraints/demb_shift.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": 14},
+  "lineage": {"kind": "own", "documents": []}
+}

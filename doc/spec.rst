@@ -1,0 +1,333 @@
+Malachite-DEMB specification
+============================
+
+Malachite-DEMB de-embeds one channel of an ultra-wideband real-time
+oscilloscope. The channel arrives as four overlapping bands of 1,024 complex
+bins, already transformed, two bins per band per clock. Each band multiplies
+its bins by a table of inverse fixture coefficients, limited to the band's
+noise ceiling, and the top adds the 64 overlapping bins at each of the three
+band boundaries and sends the stitched spectrum east, eight lanes per cycle.
+The chip holds four engines, one per channel.
+
+The process is ASAP7 and the clock ``clk_core`` runs at 1.125 GHz (889 ps).
+Registers are reached through a request and acknowledge port on ``clk_cfg``
+(100 MHz, asynchronous). Ports, formats, registers and every cycle-level rule
+are given in the interface specification (doc/interface.rst); this document
+gives the structure, the floorplan, the clocking and the budgets behind them.
+
+Levels and revisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+   * - band
+     - ``demb_band``
+     - ``u_band0`` to ``u_band3``, one hardened block placed four times
+     - ``signoff/band.toml``
+   * - demb
+     - ``demb``
+     - the top
+     - ``signoff/demb.toml``
+
+The band takes no parameter override at the top, so every band-specific
+setting arrives through registers. Two revisions are delivered. ``base`` has
+a flat 12-bit ceiling per band. ``profile`` is the final RTL drop, in which
+the ceiling becomes ``SEGMENTS`` entries indexed by bin position. The profile
+revision is a patch set in ``eco/`` applied by make to a copy of ``rtl/``, so
+the base RTL and its scripts stay as they are. Each sign-off configuration
+takes ``-D variant=base`` or ``-D variant=profile``.
+
+Band partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - input stage
+     - ``band_input``
+     - E0 register, pair counter, frame open, short, long and time-out, read address
+   * - coefficient table
+     - ``band_table``
+     - two banks of two ``sram_256x64``, staging, loaded flags, E2 select register
+   * - gain limiter
+     - ``band_limiter``
+     - magnitude estimate, compare with the ceiling, reciprocal table, scale
+   * - complex multipliers
+     - ``band_cmul`` (two)
+     - bin times limited coefficient, round and saturate to 18 bits
+   * - control
+     - ``band_ctrl``
+     - configuration registers, commit, status, reset tree, root clock gate enable
+
+Each SRAM holds 256 words of two coefficients. ``u_bank<b>_lo`` holds words 0
+to 255 and ``u_bank<b>_hi`` words 256 to 511, so exactly one SRAM of the
+active bank is read in a cycle and the inactive bank's two SRAMs are free for
+loads. The bank and half bits travel with each read from E0 to E2, where one
+64-bit register follows the 4:1 select.
+
+Latency path
+~~~~~~~~~~~~
+
+Latency is counted at the ports, from the cycle in which a bin is on
+``in_data`` to the cycle in which its result is on ``out_data``. The path holds
+14 registers, so the latency of every bin is exactly 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Stage
+   * - E0
+     - band
+     - input register, pair counter, read address and bank bit
+   * - E1
+     - band
+     - SRAM samples the address; the bin's ceiling is sampled
+   * - E2
+     - band
+     - coefficient word after the bank and half select
+   * - E3
+     - band
+     - limiter: absolute values
+   * - E4
+     - band
+     - limiter: magnitude estimate m
+   * - E5
+     - band
+     - limiter: compare with 16 C, leading one k, index i
+   * - E6
+     - band
+     - limiter: reciprocal R(i)
+   * - E7
+     - band
+     - limiter: s = C R(i) / 4096
+   * - E8
+     - band
+     - limiter: magnitudes times s, shifted by k, sign restored
+   * - E9
+     - band
+     - multiply: four 16 by 16 products
+   * - E10
+     - band
+     - multiply: real and imaginary sums
+   * - E11
+     - band
+     - multiply: round and saturate
+   * - E12
+     - band
+     - band output register at the east edge; the edge RAM samples its read address
+   * - E13
+     - top
+     - merge, saturate, output register at the east edge
+
+The bins wait in a delay line from E0 to E8 and meet their limited
+coefficients at E9. The SRAM clock-to-output time (218 ps, 240 ps with the 10%
+derate) falls inside the E1 to E2 stage, which holds only the 4:1 select.
+
+The top reads an edge RAM at the same edge at which the lower band's E12
+register takes the pair, using its own count of the pairs that the band has
+sent in the frame. The held word is then on the RAM's output while the pair is
+on the band's ``out_data``, and E13 adds the two.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - stitcher
+     - ``demb_stitch`` with three ``demb_merge``
+     - pair counters, frame numbers, alignment, edge RAMs, merge, E13 register
+   * - register port
+     - ``demb_regport``
+     - four-phase port on ``clk_cfg``, level handshake to ``clk_core``
+   * - register decode
+     - ``demb_regs``
+     - top registers, commit, band configuration bus
+   * - reset
+     - ``demb_rst``
+     - one synchronizer per reset, band reset registers
+   * - clock gate
+     - ``clock_gate``
+     - the stitcher's root gate
+
+Each boundary holds the upper band's pairs 0 to 31 in two ``sram_32x46``, one
+for the even bins and one for the odd bins. A 46-bit word carries an 18-bit
+real part, an 18-bit imaginary part and a 10-bit frame tag. The written flags
+are 32 flip-flops a boundary, so a word left from an earlier frame or from
+before a reset is never added.
+
+The register port's data crosses as held data. The clk_cfg side holds
+address, data and direction in registers while its request is high, and the
+clk_core side holds the read data while its done signal is high. Only the
+request, the done signal and the core's out-of-reset flag pass through
+two-flop synchronizers.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Uncertainty (setup, hold)
+   * - ``clk_core``
+     - 889 ps in func, 10 ns in shift
+     - func, shift
+     - 27 ps, 8 ps
+   * - ``clk_cfg``
+     - 10 ns
+     - func, shift
+     - 27 ps, 8 ps
+
+The clocks are asynchronous. In ``shift`` both run at 10 ns, ``test_mode`` and
+``scan_en`` are 1, and every clock gate is open.
+
+Each reset pin is sampled by two plain flip-flops of its own clock, so both
+its assertion and its release reach the domain on one clock edge. This costs
+two cycles of assertion delay and requires the clock to run during reset, so
+a reset pulse must last at least four cycles of its domain's clock. It avoids
+a partly reset register port, which an asynchronous assertion through routing
+delay could leave with a request high and a cleared address. ASAP7 scan flops
+have no asynchronous reset, so every reset is used synchronously. With
+``test_mode`` high the pins act directly.
+
+The core reset reaches every core register after the same number of edges.
+The synchronizer takes edges 1 and 2 after ``core_rst_n`` rises, the top's band
+reset register edge 3, and the band's two-stage tree (a root register and
+leaf registers) edges 4 and 5. The top's own core logic takes a reset delayed
+by the same three stages. The first pair accepted is therefore the one on
+``in_data`` at edge 6, in every band.
+
+The E0 stage, the gate enable logic and the band's configuration registers
+run on the free clock. A root clock gate covers the rest of each band's
+datapath (E1 onward and the table load path). It is open during reset, while
+any valid bit from E0 to E12 is set and while a table write is in flight, so
+``out_valid`` falls after the last pair and pair 0 of a burst is never lost.
+The stitcher's root gate opens from the bands' ``out_valid`` in the cycle
+before its E13 capture and stays open while its own output valid bits are
+set. Each SRAM's clock is gated by its enable inside its wrapper. Synthesis
+adds enable gates below the root gates. The test enable of every gate is
+``scan_en``.
+
+Flip-flops are swapped to SDFH scan flops after floorplan and stitched by
+location after global placement: six chains in a band and four at the top.
+Chain 0 at the top holds the ``clk_cfg`` registers and chains 1 to 3 the
+top's ``clk_core`` registers. Chain 4 + 6b + k is chain k of band b. A chain
+stays in one clock domain and never ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Band
+~~~~
+
+A band is 2:1, long side east-west, routed on M1 to M6. Utilization is
+standard-cell area (cells and taps, no fill) over the core less the macros,
+measured on the routed design. The outline is fixed at RTL freeze so that the
+routed base reads 51%, and the profile revision, with about 8% more cells,
+lands near 55% in the same outline.
+
+The four SRAMs (16.72 um by 42.0 um each) lie in one row along the north
+core edge. Their pins are on one vertical edge, so each bank's two macros
+face each other across a routing channel: ``lo`` is mirrored with its pins
+east and ``hi`` is unrotated with its pins west. The E2 register sits between
+the two channel mouths. The limiter lies below the row, the multipliers east
+of centre, and the bin delay line runs along the south from the input stage
+to the multipliers. Input pins are on the west edge, output pins on the east
+edge, and the configuration, clock, reset and scan pins on the east edge
+south of the outputs.
+
+The trial outline, its derivation from the first synthesis and the channel
+widths are given in the budget notes (doc/budgets.rst).
+
+Top
+~~~
+
+The bands are stacked on the west side, band 0 south, with 10 um channels
+(12 um at most) on M1 to M7. A west strip holds the input port buffers. An
+east column holds the stitcher, with each boundary's pair of 32x46 SRAMs at
+the height of that boundary and the output registers along the east edge. A
+south strip holds the register port, the reset synchronizers, the clock
+entry and the configuration fan-out, which reaches the bands' east-edge pins
+up the east column.
+
+Power
+-----
+
+A band's grid has M1 rails, M5 and M6 straps and rings around the SRAMs on
+their M4 pins, with its supply pins on M6. The top adds M7 straps over the
+whole die, joined to the bands' M6 pins. The drops of the two levels add, so
+the 2% limit on static drop is split into 0.8% in the band and 1.2% at the
+top. At 0.63 V this is 5.0 mV and 7.6 mV.
+
+For the drop, each SRAM is given the specification's power on top of its
+Liberty figure: 4.5 mW per 256x64 and 1.5 mW per 32x46. The top's analysis
+must carry the bands' current as well, since an extracted timing view carries
+no power. Each ``demb_band`` instance is therefore given the band's measured
+full-load power (its cells plus 18 mW for its four SRAMs) as macro power in
+the top's sign-off configuration, drawn at its M6 pins.
+
+Idle standard-cell power, with clocks running and no valid bins, must stay
+under 15% of full load. The root gates make this possible: only the E0
+stage, the configuration registers and the gate enable logic see the clock
+while a band is idle.
+
+Timing
+------
+
+Every SDC sets 5% early and late derates on cells and nets and 10% on the
+SRAMs, which have only a typical view. Top port budgets are 400 ps in on
+``in_*`` and 445 ps out on ``out_*``, on ``clk_core``, and 4 ns each way on
+``reg_*`` and on every port in ``shift``. Port delays count from the mean
+clock arrival at the port registers.
+
+Each crossing between ``clk_core`` and ``clk_cfg`` is bounded at one
+``clk_core`` period with ``set_max_delay -ignore_clock_latency`` and has a hold
+false path. The only crossing signals are the reset pins into their
+synchronizers, the register request, done and out-of-reset flags, and the
+held address, data and read data behind them.
+
+The top's clock tree is built to the bands' clock pins first. The top's own
+registers are then delayed to each band's pin arrival plus that band's
+insertion delay, taken from the routed band's timing views (written one
+corner per session, without a driving cell on the clock), within 20 ps at SS
+and FF. The band's port budgets are derived from the top's in the budget
+notes.
+
+Verification
+------------
+
+The Python reference model (``model/demb_model.py``) is bit-exact with the
+interface specification, and its own test sweeps the limiter over every
+magnitude. The self-checking testbench (``tb/demb_tb.sv``) is written from the
+specification and checks every output lane in every cycle against its own
+model. Its runs cover the sustained workload, which prints the latency and
+throughput figures, an idle stretch ending in a burst, table loads and
+commits, limiter interval ends, frame faults, each reset alone and register
+port corner cases. The band is tested where it stands, inside the top.
+
+The feature-off proof is a miter of the base and profile limiters, with
+every profile entry tied to the base ceiling, shared inputs and compared
+outputs.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+each level. The project's own scripts cover what it does not: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, and the
+targets that the command does not measure (utilization, channel widths, SLVT
+share, pin sides, idle power ratio).

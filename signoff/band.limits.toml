@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+# twice the profile revision's estimate
+cells = 54000
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[limits]
+# the band's share of the 2% drop; the top has 1.2
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 4.5

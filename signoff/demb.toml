@@ -1,0 +1,50 @@
+include = "signoff/demb.limits.toml"
+name = "demb-$variant"
+design = "$design"
+
+[vars]
+variant = "base"
+design = "designs/demb.json"
+
+[files]
+synth = "build/demb-$variant/1_synth.v"
+odb = "build/demb-$variant/6_final.odb"
+gds = "build/demb-$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demb_shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/sim/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "demb_band"
+lef = "build/band-$variant/views/demb_band.lef"
+gds = "build/band-$variant/6_final.gds"
+lib = { slow = "build/band-$variant/views/demb_band_SS.lib", typical = "build/band-$variant/views/demb_band_TT.lib", fast = "build/band-$variant/views/demb_band_FF.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous and each passes a two-flop synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after floorplan and global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
