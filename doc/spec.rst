@@ -226,8 +226,8 @@ adds enable gates below the root gates. The test enable of every gate is
 
 Flip-flops are swapped to SDFH scan flops after floorplan and stitched by
 location after global placement: six chains in a band and four at the top.
-Chain 0 at the top holds the ``clk_cfg`` registers and chains 1 to 3 the
-top's ``clk_core`` registers. Chain 4 + 6b + k is chain k of band b. A chain
+Chains 0 to 2 at the top hold the top's ``clk_core`` registers and chain 3
+its ``clk_cfg`` registers. Chain 4 + 6b + k is chain k of band b. A chain
 stays in one clock domain and never ends on a synchronizer's first stage.
 
 Floorplan

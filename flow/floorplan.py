@@ -1,0 +1,327 @@
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan  # noqa: E402
+
+env = os.environ
+level = env["LEVEL"]
+stage_dir = env["STAGE_DIR"]
+report_dir = env["REPORT_DIR"]
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def snap(value, grid, mode=math.floor):
+    return round(mode(round(value / grid, 6)) * grid, 4)
+
+
+# views and netlist
+tcl(f"read_lef {env['TECH_LEF']}")
+for lef in env["SC_LEFS"].split() + env["MACRO_LEFS"].split():
+    tcl(f"read_lef {lef}")
+if level == "demb":
+    tcl(f"read_lef {env['BAND_LEF']}")
+tcl("source flow/load.tcl")
+tcl(f"read_verilog {stage_dir}/1_synth.v")
+tcl(f"link_design {env['DESIGN']}")
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+db = design.getDb()
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def master_area(master):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+cell_area = sum(master_area(inst.getMaster()) for inst in cells)
+macro_area = sum(master_area(inst.getMaster()) for inst in macros)
+
+# Scan flops are larger than the flops that synthesis maps, so the outline
+# is sized on the swapped netlist.
+scan_growth = sum(scan.swap_area_delta(db, inst.getMaster()) for inst in cells)
+ports = len(block.getBTerms())
+buffer_area = ports * master_area(db.findMaster(f"BUFx2_ASAP7_75t_{scan.primary_tag()}"))
+# timing-driven placement buffers and resizes on top of that
+placed_area = (cell_area + scan_growth + buffer_area) * float(env["PLACE_REPAIR_GROWTH"])
+
+site_width = 0.054
+row_height = 0.27
+margin = float(env["CORE_MARGIN_UM"])
+halo = float(env["SRAM_HALO_UM"])
+
+# Placed utilization is set a few points under the routed target, because
+# the clock tree, hold buffers and timing repair add area after placement.
+routed_util = float(env["ROUTED_UTIL_PCT"]) / 100.0
+growth = float(env["PLACE_TO_ROUTE_GROWTH"])
+placed_util = routed_util / growth
+tap_fraction = 0.01
+
+
+def band_outline():
+    """Die 2:1, long side east-west, from the free area the cells need."""
+    free_area = placed_area * (1 + tap_fraction) / placed_util
+    core_area = free_area + macro_area
+    # (2h - 2m)(h - 2m) = core area, with h the die height
+    a, b, c = 2.0, -6.0 * margin, 4.0 * margin * margin - core_area
+    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    height = snap(height, 2 * row_height, math.ceil)
+    return 2 * height, height
+
+
+def place_band_macros(core):
+    """Four SRAMs in one row on the north core edge, each bank facing its channel."""
+    order = []
+    for bank in (0, 1):
+        for half in ("lo", "hi"):
+            found = [m for m in macros
+                     if m.getMaster().getName() == "fakeram_256x64"
+                     and re.search(rf"u_bank{bank}_{half}\b", m.getName())]
+            if len(found) != 1:
+                raise SystemExit(f"expected one SRAM u_bank{bank}_{half}, found {len(found)}")
+            order.append(found[0])
+    if len(order) != len(macros):
+        raise SystemExit(f"band has {len(macros)} macros, placed {len(order)}")
+
+    sram_width = order[0].getMaster().getWidth() / dbu
+    sram_height = order[0].getMaster().getHeight() / dbu
+    channel = float(env["SRAM_CHANNEL_UM"])
+    gap = 2 * halo
+    row_width = 4 * sram_width + 2 * channel + gap
+    core_x0, core_y0, core_x1, core_y1 = core
+    x = snap((core_x0 + core_x1 - row_width) / 2, site_width)
+    # macro origins sit on the row grid and on the M4 track grid (2.16 um)
+    y = snap(core_y1 - halo - sram_height, 2.16)
+
+    placed = []
+    for index, inst in enumerate(order):
+        orient = "MY" if index % 2 == 0 else "R0"
+        tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
+        placed.append(inst)
+        x += sram_width
+        x += channel if index % 2 == 0 else gap
+        x = snap(x, site_width, math.ceil)
+
+    # hard blockages over the halos, where the supply rings run
+    for inst in placed:
+        box = inst.getBBox()
+        odb.dbBlockage_create(block, box.xMin() - um(halo), box.yMin() - um(halo),
+                              box.xMax() + um(halo), min(box.yMax() + um(halo), um(core_y1)))
+
+    # soft blockages keep logic out of the bank channels and their mouths,
+    # so that the 282 SRAM pins of each bank can escape
+    for bank in (0, 1):
+        lo, hi = placed[2 * bank], placed[2 * bank + 1]
+        left = lo.getBBox().xMax() + um(halo)
+        right = hi.getBBox().xMin() - um(halo)
+        bottom = lo.getBBox().yMin() - um(halo)
+        blockage = odb.dbBlockage_create(block, left, bottom, right, lo.getBBox().yMax())
+        blockage.setSoft()
+    return placed
+
+
+def pin_column(names, side, low, high, layer):
+    """Spread pins evenly along one edge between two coordinates, in order."""
+    count = len(names)
+    if count == 0:
+        return
+    pitch = (high - low) / count
+    die = block.getDieArea()
+    for index, name in enumerate(names):
+        along = low + pitch * (index + 0.5)
+        if side == "west":
+            x, y, size = die.xMin() / dbu, along, "0.24 0.024"
+        elif side == "east":
+            x, y, size = die.xMax() / dbu, along, "0.24 0.024"
+        elif side == "south":
+            x, y, size = along, die.yMin() / dbu, "0.024 0.24"
+        else:
+            x, y, size = along, die.yMax() / dbu, "0.024 0.24"
+        tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+            f"-pin_size {{{size}}} -force_to_die_boundary")
+
+
+def bus(prefix, width=None):
+    """Port names of a bus, bit 0 first, as the netlist has them."""
+    names = [b.getName() for b in block.getBTerms()]
+    if width is None:
+        pattern = re.compile(rf"^{re.escape(prefix)}(\[(\d+)\])?$")
+        found = [(int(m.group(2) or 0), n) for n in names if (m := pattern.match(n))]
+        return [n for _, n in sorted(found)]
+    return [f"{prefix}[{bit}]" for bit in range(width)]
+
+
+def place_band_pins(core, placed_macros):
+    die = block.getDieArea()
+    height = die.yMax() / dbu
+    layer = env["PIN_LAYER_EW"]
+
+    data = bus("in_data")
+    west = data[:32] + bus("in_valid") + bus("in_sof") + data[32:]
+    # inputs on the lower half, beside the input stage and the bin delay line
+    pin_column(west, "west", margin, height / 2, layer)
+
+    # east edge: outputs on the upper half, the clock mid-height, and the
+    # configuration bus, reset and test ports below; bit 0 south everywhere
+    outputs = bus("out_data") + bus("out_valid") + bus("out_sof")
+    control = (bus("cfg_req") + bus("cfg_we") + bus("cfg_addr") + bus("cfg_wdata")
+               + bus("cfg_ack") + bus("cfg_rdata") + bus("core_rst_n")
+               + bus("scan_en") + bus("test_mode") + bus("scan_in") + bus("scan_out"))
+    middle = height / 2
+    pin_column(outputs, "east", middle + 0.5, height - margin, layer)
+    # the clock enters mid-height, the nearest edge point to the tree's centre
+    # that the top's east column reaches
+    pin_column(["clk_core"], "east", middle - 0.25, middle + 0.25, layer)
+    pin_column(control, "east", margin, middle - 0.5, layer)
+
+
+def band_floorplan():
+    width, height = band_outline()
+    core = (margin, margin, width - margin, height - margin)
+    tcl(f"initialize_floorplan -die_area {{0 0 {width} {height}}} "
+        f"-core_area {{{core[0]} {core[1]} {core[2]} {core[3]}}} -site asap7sc7p5t")
+    tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+    placed = place_band_macros(core)
+    place_band_pins(core, placed)
+    return core
+
+
+def demb_floorplan():
+    """Bands stacked on the west, stitcher column east, register strip south."""
+    bands = {}
+    rams = {}
+    for inst in macros:
+        name = inst.getName()
+        band = re.search(r"u_band(\d)\b", name)
+        ram = re.search(r"u_merge(\d)\W+u_edge_(even|odd)\b", name)
+        if inst.getMaster().getName() == "demb_band" and band:
+            bands[int(band.group(1))] = inst
+        elif inst.getMaster().getName() == "fakeram_32x46" and ram:
+            rams[(int(ram.group(1)), ram.group(2))] = inst
+    if len(bands) != 4 or len(rams) != 6 or len(macros) != 10:
+        raise SystemExit(f"expected 4 bands and 6 edge SRAMs, found {len(bands)} and {len(rams)} "
+                         f"among {len(macros)} macros")
+    band_width = bands[0].getMaster().getWidth() / dbu
+    band_height = bands[0].getMaster().getHeight() / dbu
+    ram_height = rams[(0, "even")].getMaster().getHeight() / dbu
+    channel = float(env["BAND_CHANNEL_UM"])
+
+    # strip sizes from the area of the units that each strip holds
+    def unit_area(pattern):
+        return sum(master_area(i.getMaster()) for i in cells if re.match(pattern, i.getName()))
+    scale = placed_area / cell_area * (1 + tap_fraction) / placed_util
+    south_area = unit_area(r"u_(regport|regs|rst)\W") * scale
+    east_area = (cell_area - unit_area(r"u_(regport|regs|rst)\W")) * scale
+    west_strip = 5.4
+    # band origins on the 2.16 um macro grid, channels at least the setting
+    pitch = snap(band_height + channel, 2.16, math.ceil)
+    stack_height = 3 * pitch + band_height
+    # the column holds the merge logic, one edge SRAM wide, and the output
+    # registers: at least 27 um
+    east_column = snap(max(27.0, east_area / stack_height), 2.16, math.ceil)
+    width = snap(2 * margin + west_strip + band_width + channel + east_column, 2.16, math.ceil)
+    south_strip = snap(max(10.8, south_area / (width - 2 * margin)), 2.16, math.ceil)
+    bottom = snap(margin + south_strip, 2.16, math.ceil)
+    height = snap(bottom + stack_height + margin, 2.16, math.ceil)
+    core = (margin, margin, width - margin, height - margin)
+    tcl(f"initialize_floorplan -die_area {{0 0 {width} {height}}} "
+        f"-core_area {{{core[0]} {core[1]} {core[2]} {core[3]}}} -site asap7sc7p5t")
+    tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+
+    band_x = snap(margin + west_strip, 2.16)
+    band_y = []
+    for index in range(4):
+        y = bottom + index * pitch
+        band_y.append(y)
+        tcl(f"place_macro -macro_name {{{bands[index].getName()}}} "
+            f"-location {{{band_x:.3f} {y:.3f}}} -orientation R0")
+
+    # each boundary's pair of edge SRAMs sits at that boundary's height, pins
+    # west towards the bands, with the merge logic around them and the
+    # output registers east of them
+    ram_x = snap(band_x + band_width + channel + 10.8, site_width)
+    for boundary in range(3):
+        middle = band_y[boundary] + band_height + channel / 2
+        below = snap(middle - ram_height - halo / 2, 2.16)
+        above = snap(middle + halo / 2, 2.16, math.ceil)
+        for half, y in (("even", below), ("odd", above)):
+            inst = rams[(boundary, half)]
+            tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{ram_x:.3f} {y:.3f}}} -orientation R0")
+
+    # band channels carry routing and the repeaters of the table-load fan-out
+    for index in range(3):
+        bottom = um(band_y[index] + band_height)
+        top = um(band_y[index + 1])
+        blockage = odb.dbBlockage_create(block, um(band_x), bottom, um(band_x + band_width), top)
+        blockage.setSoft()
+
+    layer_ew, layer_ns = env["PIN_LAYER_EW"], env["PIN_LAYER_NS"]
+    data = bus("in_data")
+    outputs = bus("out_data")
+    for index in range(4):
+        low, high = band_y[index] + 1.0, band_y[index] + band_height - 1.0
+        west = data[64 * index:64 * index + 32] + [f"in_valid[{index}]", f"in_sof[{index}]"] \
+            + data[64 * index + 32:64 * index + 64]
+        pin_column(west, "west", low, high, layer_ew)
+        east = outputs[72 * index:72 * index + 72] + [f"out_valid[{index}]", f"out_sof[{index}]"]
+        pin_column(east, "east", low, high, layer_ew)
+    south = (bus("reg_req") + bus("reg_we") + bus("reg_addr") + bus("reg_wdata")
+             + bus("reg_ack") + bus("reg_rdata") + bus("cfg_rst_n") + bus("clk_cfg")
+             + bus("clk_core") + bus("core_rst_n") + bus("scan_en") + bus("test_mode")
+             + bus("scan_in") + bus("scan_out"))
+    pin_column(south, "south", margin + west_strip, width - margin, layer_ns)
+    return core
+
+
+core = band_floorplan() if level == "band" else demb_floorplan()
+
+# taps
+tcl(f"tapcell -distance {env['TAP_DISTANCE_UM']} -tapcell_master {env['TAP_CELL']} "
+    f"-endcap_master {env['TAP_CELL']} -halo_width_x {halo} -halo_width_y {halo}")
+
+# scan flops, then supplies
+swapped = scan.swap(block, db)
+tcl("source flow/pdn.tcl")
+
+# report
+die = block.getDieArea()
+core_box = block.getCoreArea()
+core_area = core_box.dx() * core_box.dy() / dbu / dbu
+std_area = sum(master_area(i.getMaster()) for i in block.getInsts() if not i.getMaster().isBlock())
+free = core_area - macro_area
+lines = [
+    f"die_um                 {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f}",
+    f"core_um                {core_box.dx() / dbu:.3f} x {core_box.dy() / dbu:.3f}",
+    f"synth_cell_area_um2    {cell_area:.1f}",
+    f"scan_cell_area_um2     {std_area:.1f}",
+    f"macro_area_um2         {macro_area:.1f}",
+    f"placed_util_target_pct {100 * placed_util:.1f}",
+    f"util_pct               {100 * std_area / free:.1f}",
+    f"scan_flops             {swapped['flops']}",
+    f"clock_gate_test_pins   {swapped['gates']}",
+]
+for inst in sorted(macros, key=lambda m: m.getName()):
+    box = inst.getBBox()
+    lines.append(f"macro {inst.getName():40s} {inst.getMaster().getName():16s} "
+                 f"{inst.getOrient():3s} {box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}")
+with open(os.path.join(report_dir, "2_floorplan.rpt"), "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+
+design.writeDb(os.path.join(stage_dir, "2_floorplan.odb"))

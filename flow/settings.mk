@@ -1,0 +1,66 @@
+# kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+# threshold flavours; the first gives the flops, ties and port buffers
+VT_LIST = LVT RVT SLVT
+VT_TAGS = L R SL
+PRIMARY_TAG = $(firstword $(VT_TAGS))
+
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+slow_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+SLOW_LIBS = $(foreach vt,$(VT_LIST),$(call slow_libs,$(vt)))
+DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
+
+# levels
+KIT_MACROS = fakeram_256x64 fakeram_32x46
+band_DESIGN = demb_band
+band_MACROS = fakeram_256x64
+band_BLACKBOXES =
+band_KEEP_MODULES =
+band_SCAN_CHAINS = clk_core:0,1,2,3,4,5
+band_ASYNC_PORTS =
+band_TOP_LAYER = M6
+
+demb_DESIGN = demb
+demb_MACROS = fakeram_32x46
+demb_BLACKBOXES = demb_band
+demb_KEEP_MODULES = demb_stitch demb_regport demb_regs demb_rst
+demb_SCAN_CHAINS = clk_core:0,1,2 clk_cfg:3
+demb_ASYNC_PORTS = core_rst_n cfg_rst_n
+demb_TOP_LAYER = M7
+
+# synthesis
+# DFFHQx4 and the other flops without a scan twin are kept out, so that every
+# flop can be swapped for an SDFH cell after floorplan.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+CLOCK_GATE_MIN_FLOPS = 4
+CLOCK_PERIOD_PS = 889
+ABC_DRIVER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+ABC_LOAD_IN_FF = 3.898
+TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_$(PRIMARY_TAG) A Y
+SLVT_MAX_PCT = 28
+
+# floorplan
+ROUTED_UTIL_PCT = 51
+PLACE_TO_ROUTE_GROWTH = 1.12
+PLACE_REPAIR_GROWTH = 1.04
+CORE_MARGIN_UM = 1.08
+SRAM_CHANNEL_UM = 10.8
+SRAM_HALO_UM = 2.16
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE_UM = 25
+PIN_LAYER_EW = M4
+PIN_LAYER_NS = M5
+BAND_CHANNEL_UM = 10
+
+# placement
+PLACE_DENSITY = 0.60

@@ -1,0 +1,31 @@
+run,level,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct
+band-base-1,band,base,synth,,,,,,3698.9,
+band-base-1,band,base,floorplan,,,,,,3952.6,41.1
+band-base-1,band,base,place_gp,-103.9,-6203.1,1.4,0.10,,4495.2,46.7
+band-base-1,band,base,place_dp,-109.6,-9070.0,1.7,,,4499.0,46.8
+band-base-2,band,base,synth,,,,,,3658.2,
+band-base-2,band,base,floorplan,,,,,,3937.1,40.9
+band-base-2,band,base,place_gp,-26.3,-169.0,1.3,0.10,,4073.7,42.3
+band-base-2,band,base,place_dp,-36.1,-304.9,1.3,,,4076.3,42.4
+band-base-3,band,base,floorplan,,,,,,3936.3,43.2
+band-base-3,band,base,place_gp,-24.5,-230.2,1.3,0.10,,4075.1,44.7
+band-base-3,band,base,place_dp,-25.4,-410.5,1.5,,,4078.7,44.7
+band-base-4,band,base,synth,,,,,,3689.1,
+band-base-4,band,base,floorplan,,,,,,3968.3,43.5
+band-base-4,band,base,place_gp,-97.6,-915.4,1.2,0.10,,4065.1,44.6
+band-base-4,band,base,place_dp,-98.7,-979.5,1.4,,,4069.1,44.6
+band-base-4,band,base,place_dp_hand_repair,0.0,0.0,1.4,,,4069.3,44.6
+band-base-5,band,base,synth,,,,,,3628.0,
+band-base-5,band,base,floorplan,,,,,,3912.3,43.7
+band-base-5,band,base,place_gp,-36.0,-69.5,1.3,0.10,,3982.2,44.5
+band-base-5,band,base,place_dp_before_repair,-36.4,-72.1,1.3,,,3985.3,44.5
+band-base-5,band,base,place_dp,-0.1,-0.1,1.4,,,3985.3,44.5
+demb-base-5,demb,base,synth,,,,,,605.6,
+demb-base-5,demb,base,floorplan,,,,,,851.2,3.9
+band-base-6,band,base,synth,,,,,,3628.0,
+band-base-6,band,base,floorplan,,,,,,3912.3,43.7
+band-base-6,band,base,place_gp,-36.0,-69.5,1.3,0.10,,3982.2,44.5
+band-base-6,band,base,place_dp_before_repair,-36.4,-72.1,1.3,,,3985.3,44.5
+band-base-6,band,base,place_dp,-0.1,-0.1,1.4,,,3985.3,44.5
+demb-base-6,demb,base,synth,,,,,,592.3,
+demb-base-6,demb,base,floorplan,,,,,,837.8,3.9

@@ -1,0 +1,221 @@
+package demb_stim_pkg;
+
+  import demb_ref_pkg::*;
+
+  localparam int BINS_RANDOM = 0;
+  localparam int BINS_HALF = 1;
+  localparam int BINS_ZERO = 2;
+  localparam int BINS_FULL = 3;
+
+  localparam int COEF_RANDOM = 0;
+  localparam int COEF_LIMIT = 1;
+  localparam int COEF_LARGE = 2;
+
+  typedef struct packed {
+    logic [3:0] valid;
+    logic [3:0] sof;
+    logic [255:0] data;
+    logic [39:0] pairs;
+    logic fall;
+    logic rise;
+  } cycle_t;
+
+  class demb_gen;
+
+    longint unsigned state;
+    bit junk;
+    cycle_t plan [$];
+
+    int limit_exponents [4][8] = '{
+      '{5, 6, 7, 8, 9, 10, 11, 12},
+      '{3, 4, 5, 6, 7, 8, 9, 10},
+      '{11, 12, 13, 14, 15, 15, 14, 13},
+      '{3, 9, 11, 13, 15, 14, 5, 8}
+    };
+
+    logic [11:0] edge_ceilings [19] = '{
+      12'h0A7, 12'h100, 12'h7FF, 12'h555, 12'h0C3, 12'h6DB, 12'h5A5, 12'h3FF, 12'hBFF, 12'h7FD,
+      12'h010, 12'h001, 12'h002, 12'h020, 12'h040, 12'h200, 12'h400, 12'h800, 12'h0FF
+    };
+
+    function new(int seed, string name);
+      state = mix64(64'(seed) ^ 64'h5DEECE66D);
+      for (int i = 0; i < name.len(); i++)
+        state = mix64(state ^ 64'(name[i]));
+      junk = 0;
+    endfunction
+
+    // a generator of its own, so runs repeat whatever the simulator seeds
+
+    function longint unsigned rand64();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    function int rand_below(int n);
+      return int'((rand64() >> 33) % longint'(n));
+    endfunction
+
+    function cycle_t idle_cycle();
+      cycle_t c;
+      c = '0;
+      if (junk) begin
+        c.sof = 4'(rand64());
+        c.data = {rand64(), rand64(), rand64(), rand64()};
+      end
+      return c;
+    endfunction
+
+    function logic [15:0] full_part();
+      case (rand_below(5))
+        0: return 16'h8000;
+        1: return 16'h7FFF;
+        2: return 16'h8001;
+        3: return 16'(rand64());
+        default: return rand_below(2) ? 16'h8000 : 16'h7FFF;
+      endcase
+    endfunction
+
+    function logic [63:0] bin_pair(int kind);
+      case (kind)
+        BINS_HALF: return {2{32'h0000_4000}};
+        BINS_ZERO: return 64'h0;
+        BINS_FULL: return {full_part(), full_part(), full_part(), full_part()};
+        default: return rand64();
+      endcase
+    endfunction
+
+    function void plan_reach(int cycle);
+      while (plan.size() <= cycle)
+        plan.push_back(idle_cycle());
+    endfunction
+
+    function void plan_pair(int cycle, int b, int p, bit sof, logic [63:0] d);
+      plan_reach(cycle);
+      plan[cycle].valid[b] = 1'b1;
+      plan[cycle].sof[b] = sof;
+      plan[cycle].data[64 * b +: 64] = d;
+      plan[cycle].pairs[10 * b +: 10] = 10'(p);
+    endfunction
+
+    // pairs first .. first+count-1 of band b at consecutive cycles from at
+    function int plan_run(int b, int at, int first, int count, int kind);
+      for (int i = 0; i < count; i++)
+        plan_pair(at + i, b, first + i, first + i == 0, bin_pair(kind));
+      return at + count;
+    endfunction
+
+    function int plan_frames(int at, int count, int kind);
+      for (int f = 0; f < count; f++)
+        for (int b = 0; b < 4; b++)
+          void'(plan_run(b, at + 512 * f, 0, 512, kind));
+      return at + 512 * count;
+    endfunction
+
+    // a fall cycle below 0 releases a reset that is already applied
+    function void plan_reset(int fall_cycle, int rise_cycle);
+      plan_reach(rise_cycle);
+      if (fall_cycle >= 0)
+        plan[fall_cycle].fall = 1'b1;
+      plan[rise_cycle].rise = 1'b1;
+    endfunction
+
+    function void plan_drop(int cycle, int b);
+      plan_reach(cycle);
+      plan[cycle].valid[b] = 1'b0;
+    endfunction
+
+    function void plan_sof(int cycle, int b);
+      plan_reach(cycle);
+      plan[cycle].sof[b] = 1'b1;
+    endfunction
+
+    function logic [15:0] signed_part(int magnitude);
+      if (magnitude >= 32768)
+        return 16'h8000;
+      return rand_below(2) ? 16'(-magnitude) : 16'(magnitude);
+    endfunction
+
+    // a coefficient whose limiter estimate is exactly m
+    function logic [31:0] coef_for_estimate(int m);
+      int a, b, low, high;
+      logic [15:0] re, im;
+      if (m <= 0)
+        return 32'h0;
+      low = (m > 32768) ? 2 * (m - 32768) : 0;
+      high = (2 * m) / 3;
+      if (high > 32768)
+        high = 32768;
+      if (low > high)
+        low = high;
+      b = low + rand_below(high - low + 1);
+      a = m - b / 2;
+      re = signed_part(a);
+      im = signed_part(b);
+      return rand_below(2) ? {im, re} : {re, im};
+    endfunction
+
+    function logic [31:0] limit_special(int index);
+      case (index)
+        1: return {16'h8000, 16'h8000};
+        2: return {16'h0000, 16'h8000};
+        3: return {16'h8000, 16'h0000};
+        4: return {16'h7FFF, 16'h7FFF};
+        5: return {16'h8000, 16'h7FFF};
+        6: return {16'h7FFF, 16'h8000};
+        7: return {16'h8001, 16'h8001};
+        8: return 32'h0000_0001;
+        9: return 32'h0001_0000;
+        10: return 32'hFFFF_FFFF;
+        11: return 32'h0;
+        default: begin
+          if (index >= 12 && index < 12 + 38)
+            return coef_for_estimate(16 * int'(edge_ceilings[(index - 12) / 2]) + (index % 2));
+          return 32'(rand64());
+        end
+      endcase
+    endfunction
+
+    // the bottom and the top of each reciprocal interval, over the exponents of this band
+    function logic [31:0] limit_coef(int b, int k);
+      int group, offset, i, e, m_low, m_high, m;
+      group = k / 128;
+      offset = k % 128;
+      i = offset / 2;
+      e = limit_exponents[b][group];
+      m_low = (((64 + i) << e) + 63) >> 6;
+      m_high = ((((65 + i) << e) + 63) >> 6) - 1;
+      if (m_high < m_low)
+        m_high = m_low;
+      m = (offset % 2) ? m_high : m_low;
+      if (m > 49152)
+        return limit_special(offset - 64);
+      return coef_for_estimate(m);
+    endfunction
+
+    function logic [15:0] random_part();
+      case (rand_below(4))
+        0: return 16'(rand64());
+        1: return 16'(rand_below(8192) - 4096);
+        2: return 16'(rand_below(32768) - 16384);
+        default: return full_part();
+      endcase
+    endfunction
+
+    function logic [31:0] coef_value(int kind, int b, int k);
+      case (kind)
+        COEF_LIMIT: return limit_coef(b, k);
+        COEF_LARGE: return coef_for_estimate(12000 + rand_below(37153));
+        default: return {random_part(), random_part()};
+      endcase
+    endfunction
+
+    function logic [11:0] random_ceiling();
+      return 12'(12'h180 + rand_below(12'h500));
+    endfunction
+
+  endclass
+
+endpackage

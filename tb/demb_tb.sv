@@ -1,0 +1,1445 @@
+`timescale 1ns/1ps
+
+module demb_tb;
+
+  import demb_ref_pkg::*;
+  import demb_stim_pkg::*;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] REVISION = 16'h0001;
+  localparam logic [15:0] COMMIT = 16'h0002;
+  localparam logic [15:0] STATUS = 16'h0003;
+  localparam logic [15:0] SCRATCH = 16'h0004;
+  localparam logic [15:0] PROFILE_ALL = 16'h0100;
+  localparam int BSTATUS = 'h000;
+  localparam int CEILING = 'h001;
+  localparam int CEILING_LIVE = 'h002;
+  localparam int LOADED = 'h003;
+  localparam int BAND_COMMIT = 'h00F;
+  localparam int PROFILE = 'h100;
+  localparam int COEF = 'h400;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int MAX_STATES = 400;
+
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [255:0] in_data = '0;
+  logic [3:0] in_valid = '0;
+  logic [3:0] in_sof = '0;
+  wire [287:0] out_data;
+  wire [3:0] out_valid;
+  wire [3:0] out_sof;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [27:0] scan_in = '0;
+  wire [27:0] scan_out;
+
+  demb dut (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .in_sof(in_sof),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_sof(out_sof),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.889;
+
+  // clocks
+
+  initial begin
+    real low_ns;
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    high_ns = period_ns - low_ns;
+    forever begin
+      #(low_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      clk_cfg = 1'b1;
+      #5.0;
+      clk_cfg = 1'b0;
+      #5.0;
+    end
+  end
+
+  // failure
+
+  longint step = 0;
+
+  bit failed = 0;
+
+  function automatic void fail(string msg);
+    if (failed)
+      return;
+    failed = 1;
+    $display("BENCH ERROR test %s, %0.3f ns, clk_core cycle %0d: %s", test_name, $realtime, step, msg);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns))
+      limit_ns = 8.0e6;
+    #(limit_ns);
+    fail("watchdog expired");
+  end
+
+  // reference states and register transfers
+
+  typedef struct {
+    bit we;
+    bit raw;
+    bit open;
+    bit must;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } xfer_t;
+
+  demb_ref states [$];
+  int states_peak = 1;
+  xfer_t xfers [$];
+  int acked_upto = 0;
+
+  function automatic void dedupe();
+    demb_ref keep [$];
+    bit seen [longint unsigned];
+    longint unsigned sig;
+    foreach (states[i]) begin
+      sig = states[i].signature();
+      if (!seen.exists(sig)) begin
+        seen[sig] = 1;
+        keep.push_back(states[i]);
+      end
+    end
+    states = keep;
+    if (states.size() > states_peak)
+      states_peak = states.size();
+    if (states.size() > MAX_STATES)
+      fail($sformatf("%0d reference states are open at once", states.size()));
+  endfunction
+
+  function automatic int open_xfer(bit we, logic [15:0] addr, logic [31:0] data, bit raw);
+    xfer_t x;
+    x.we = we;
+    x.raw = raw;
+    x.open = 1;
+    x.must = 1;
+    x.addr = addr;
+    x.data = data;
+    xfers.push_back(x);
+    return xfers.size() - 1;
+  endfunction
+
+  // A transfer that a cfg reset cut off may be performed once or never.
+  function automatic void make_optional(int id);
+    int count;
+    xfers[id].must = 0;
+    count = states.size();
+    for (int i = 0; i < count; i++)
+      if (states[i].next_id == id && states[i].fork_id == id) begin
+        demb_ref skip = states[i].copy();
+        skip.next_id = id + 1;
+        skip.fork_id = -1;
+        states.push_back(skip);
+      end
+  endfunction
+
+  function automatic void fork_transfers();
+    for (int i = 0; i < states.size(); i++) begin
+      demb_ref s = states[i];
+      int id = s.next_id;
+      if (id >= xfers.size() || !xfers[id].open)
+        continue;
+      if (!xfers[id].we) begin
+        if (!xfers[id].raw)
+          s.collect(xfers[id].addr);
+        continue;
+      end
+      if (s.fork_id == id && s.fork_epoch == s.epoch)
+        continue;
+      if (s.fork_id != id && !xfers[id].must) begin
+        demb_ref skip = s.copy();
+        skip.next_id = id + 1;
+        skip.fork_id = -1;
+        states.push_back(skip);
+      end
+      s.fork_id = id;
+      s.fork_epoch = s.epoch;
+      begin
+        demb_ref done = s.copy();
+        done.write(xfers[id].addr, xfers[id].data);
+        done.next_id = id + 1;
+        done.fork_id = -1;
+        states.push_back(done);
+      end
+    end
+  endfunction
+
+  function automatic void close_xfer(int id, logic [31:0] rdata);
+    demb_ref keep [$];
+    string seen_values;
+    for (int i = acked_upto; i <= id; i++)
+      xfers[i].open = 0;
+    acked_upto = id + 1;
+    if (xfers[id].raw) begin
+      foreach (states[i]) begin
+        states[i].next_id = id + 1;
+        states[i].revision = rdata;
+        states[i].profile = rdata[0];
+        states[i].segments = int'(rdata[15:8]);
+      end
+      return;
+    end
+    foreach (states[i]) begin
+      demb_ref s = states[i];
+      if (xfers[id].we) begin
+        if (s.next_id > id)
+          keep.push_back(s);
+      end else if (s.next_id == id && (s.read_any || s.holds(rdata))) begin
+        s.next_id = id + 1;
+        s.read_vals.delete();
+        s.read_any = 0;
+        s.fork_id = -1;
+        keep.push_back(s);
+      end
+    end
+    if (keep.size() == 0) begin
+      if (xfers[id].we)
+        fail($sformatf("write of 0x%08h to 0x%04h was acknowledged but never took effect", xfers[id].data, xfers[id].addr));
+      seen_values = "";
+      foreach (states[i])
+        foreach (states[i].read_vals[k])
+          seen_values = {seen_values, $sformatf(" 0x%08h", states[i].read_vals[k])};
+      fail($sformatf("read of 0x%04h returned 0x%08h, expected one of:%s", xfers[id].addr, rdata, seen_values));
+    end
+    states = keep;
+    if (states.size() > 1)
+      dedupe();
+  endfunction
+
+  function automatic void model_reset();
+    foreach (states[i]) begin
+      states[i].core_reset();
+      if (states[i].next_id > acked_upto)
+        states[i].next_id = acked_upto;
+    end
+    if (states.size() > 1)
+      dedupe();
+  endfunction
+
+  // stimulus
+
+  demb_gen gen;
+  cycle_t stim [$];
+  longint stim_tail = 0;
+  longint accept_from = NEVER;
+  longint check_from = NEVER;
+  longint mask_until = 0;
+  longint fall_step = 0;
+
+  // returns the clk_core cycle at which plan cycle 0 is driven
+  function automatic longint plan_go();
+    longint base;
+    if (stim.size() == 0)
+      stim_tail = step;
+    base = stim_tail + 1;
+    foreach (gen.plan[i])
+      stim.push_back(gen.plan[i]);
+    stim_tail += gen.plan.size();
+    gen.plan.delete();
+    return base;
+  endfunction
+
+  task automatic wait_step(longint s);
+    while (step < s)
+      @(negedge clk_core);
+  endtask
+
+  task automatic drain();
+    while (stim.size() != 0)
+      @(negedge clk_core);
+    wait_step(stim_tail + LATENCY + 4);
+  endtask
+
+  // port figures
+
+  bit measuring = 0;
+  longint latency_queue [4][$];
+  longint latency_max = 0;
+  longint bins_seen = 0;
+  longint first_out = -1;
+  longint last_out = -1;
+
+  function automatic void measure_input(cycle_t c);
+    int p;
+    if (!measuring)
+      return;
+    for (int b = 0; b < 4; b++)
+      if (c.valid[b]) begin
+        p = int'(c.pairs[10 * b +: 10]);
+        if (b == 0 || p >= 32)
+          latency_queue[b].push_back(2 * step + ((b < 3 && p >= 480) ? 1 : 0));
+      end
+  endfunction
+
+  function automatic void measure_output();
+    longint entry;
+    if (!measuring)
+      return;
+    for (int b = 0; b < 4; b++) begin
+      if (out_sof[b] && first_out < 0)
+        first_out = step;
+      if (out_sof[b] && b > 0)
+        bins_seen += 64;
+      if (out_valid[b]) begin
+        bins_seen += 2;
+        last_out = step;
+        if (latency_queue[b].size() != 0) begin
+          entry = latency_queue[b].pop_front();
+          if (entry % 2 == 0 && step - entry / 2 > latency_max)
+            latency_max = step - entry / 2;
+        end
+      end
+    end
+  endfunction
+
+  // output check
+
+  function automatic void report_mismatch(demb_ref s);
+    int slot;
+    logic [35:0] want, seen;
+    slot = int'((step - LATENCY) % RING);
+    for (int b = 0; b < 4; b++) begin
+      if (out_valid[b] !== s.exp_valid[slot][b])
+        fail($sformatf("band %0d pair %0d: out_valid %b, expected %b", b, s.exp_pair[slot][b], out_valid[b], s.exp_valid[slot][b]));
+      if (out_sof[b] !== s.exp_sof[slot][b])
+        fail($sformatf("band %0d pair %0d: out_sof %b, expected %b", b, s.exp_pair[slot][b], out_sof[b], s.exp_sof[slot][b]));
+    end
+    for (int l = 0; l < 8; l++) begin
+      want = s.exp_data[slot][36 * l +: 36];
+      seen = out_data[36 * l +: 36];
+      if (seen !== want)
+        fail($sformatf("lane %0d (band %0d pair %0d): out_data re %0d im %0d, expected re %0d im %0d",
+                       l, l / 2, s.exp_pair[slot][l / 2], $signed(seen[17:0]), $signed(seen[35:18]),
+                       $signed(want[17:0]), $signed(want[35:18])));
+    end
+    fail("output mismatch");
+  endfunction
+
+  function automatic void observe();
+    demb_ref keep [$];
+    if (step < check_from)
+      return;
+    measure_output();
+    if (step <= mask_until) begin
+      for (int l = 0; l < 8; l++)
+        if (!out_valid[l / 2] && out_data[36 * l +: 36] !== 36'h0)
+          fail($sformatf("lane %0d carries 0x%09h while out_valid[%0d] is low, %0d cycles after core_rst_n fell",
+                         l, out_data[36 * l +: 36], l / 2, step - fall_step));
+      return;
+    end
+    if (states.size() == 1) begin
+      if (!states[0].agrees(step, out_data, out_valid, out_sof))
+        report_mismatch(states[0]);
+      return;
+    end
+    foreach (states[i])
+      if (states[i].agrees(step, out_data, out_valid, out_sof))
+        keep.push_back(states[i]);
+    if (keep.size() == 0)
+      report_mismatch(states[0]);
+    states = keep;
+  endfunction
+
+  function automatic void model_step(cycle_t c);
+    bit accept;
+    accept = step >= accept_from;
+    if (accept)
+      fork_transfers();
+    foreach (states[i]) begin
+      states[i].step(step, accept, c.valid, c.sof, c.data);
+      if (states[i].error != "")
+        fail(states[i].error);
+    end
+    if (states.size() > 2)
+      dedupe();
+    else if (states.size() > states_peak)
+      states_peak = states.size();
+  endfunction
+
+  initial begin : core_loop
+    cycle_t c;
+    forever begin
+      @(negedge clk_core);
+      step++;
+      observe();
+      c = gen.idle_cycle();
+      if (stim.size() != 0)
+        c = stim.pop_front();
+      if (c.fall) begin
+        core_rst_n = 1'b0;
+        fall_step = step;
+        accept_from = NEVER;
+        mask_until = step + 16;
+        model_reset();
+      end
+      if (c.rise) begin
+        core_rst_n = 1'b1;
+        accept_from = step + 5;
+        if (check_from == NEVER)
+          check_from = step;
+      end
+      in_valid = c.valid;
+      in_sof = c.sof;
+      in_data = c.data;
+      measure_input(c);
+      model_step(c);
+    end
+  end
+
+  // register port
+
+  localparam int CMD_XFER = 0;
+  localparam int CMD_AFTER = 1;
+  localparam int CMD_CUT = 2;
+  localparam int CMD_PULSE = 3;
+
+  typedef struct {
+    int kind;
+    bit we;
+    bit raw;
+    logic [15:0] addr;
+    logic [31:0] data;
+    longint at;
+  } command_t;
+
+  command_t commands [$];
+  int posted = 0;
+  int finished = 0;
+  bit ack_expected = 0;
+  longint last_ack_step = 0;
+  bit cfg_check = 0;
+  bit ack_before = 0;
+  bit profile = 0;
+  int segments = 0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_check) begin
+      if (!reg_ack && reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata is 0x%08h while reg_ack is low", reg_rdata));
+      if (reg_ack && !ack_expected)
+        fail("reg_ack is high with no transfer in flight");
+      if (reg_ack && !ack_before && step >= fall_step + 8 && step < accept_from)
+        fail("reg_ack rose while the core domain is in reset");
+    end
+    ack_before = reg_ack;
+  end
+
+  function automatic void post(int kind, bit we, logic [15:0] addr, logic [31:0] data, longint at);
+    command_t c;
+    c.kind = kind;
+    c.we = we;
+    c.raw = 0;
+    c.addr = addr;
+    c.data = data;
+    c.at = at;
+    commands.push_back(c);
+    posted++;
+  endfunction
+
+  function automatic void wr(logic [15:0] addr, logic [31:0] data);
+    post(CMD_XFER, 1'b1, addr, data, 0);
+  endfunction
+
+  function automatic void rd(logic [15:0] addr);
+    post(CMD_XFER, 1'b0, addr, 32'h0, 0);
+  endfunction
+
+  // the next command starts at the first clk_cfg cycle after clk_core cycle at
+  function automatic void after(longint at);
+    post(CMD_AFTER, 1'b0, 16'h0, 32'h0, at);
+  endfunction
+
+  task automatic sync_regs();
+    while (finished != posted)
+      @(negedge clk_cfg);
+  endtask
+
+  task automatic xfer(command_t c);
+    int id;
+    int cycles;
+    logic [31:0] rdata;
+    id = open_xfer(c.we, c.addr, c.data, c.raw);
+    reg_we = c.we;
+    reg_addr = c.addr;
+    reg_wdata = c.data;
+    reg_req = 1'b1;
+    ack_expected = 1;
+    cycles = 0;
+    forever begin
+      @(negedge clk_cfg);
+      if (reg_ack)
+        break;
+      cycles = (step >= accept_from) ? cycles + 1 : 0;
+      if (cycles >= 12)
+        fail($sformatf("no reg_ack within 12 clk_cfg cycles for %s of 0x%04h", c.we ? "write" : "read", c.addr));
+    end
+    rdata = reg_rdata;
+    last_ack_step = step;
+    close_xfer(id, rdata);
+    if (c.raw) begin
+      profile = rdata[0];
+      segments = int'(rdata[15:8]);
+      if (rdata[31:16] != 0 || rdata[7:1] != 0)
+        fail($sformatf("REVISION reads 0x%08h, with reserved bits set", rdata));
+      if (!profile && segments != 0)
+        fail($sformatf("REVISION reads 0x%08h: base revision with SEGMENTS %0d", rdata, segments));
+      if (profile && (segments < 16 || segments > 48))
+        fail($sformatf("REVISION reads 0x%08h: SEGMENTS %0d is outside 16 to 48", rdata, segments));
+    end
+    reg_req = 1'b0;
+    cycles = 0;
+    forever begin
+      @(negedge clk_cfg);
+      cycles++;
+      if (!reg_ack)
+        break;
+      if (cycles >= 2)
+        fail($sformatf("reg_ack still high %0d clk_cfg cycles after reg_req fell", cycles));
+    end
+    ack_expected = 0;
+  endtask
+
+  // cfg_rst_n falls while the write is in flight, and the next command
+  // starts in the first clk_cfg cycle in which the port is out of reset
+  task automatic cut_off(command_t c);
+    int id;
+    id = open_xfer(1'b1, c.addr, c.data, 1'b0);
+    reg_we = 1'b1;
+    reg_addr = c.addr;
+    reg_wdata = c.data;
+    reg_req = 1'b1;
+    ack_expected = 1;
+    repeat (2) @(negedge clk_cfg);
+    if (reg_ack)
+      fail("the write was acknowledged before the cfg reset, so it was not in flight");
+    reg_req = 1'b0;
+    ack_expected = 0;
+    make_optional(id);
+    cfg_pulse();
+  endtask
+
+  // reg_ack may still rise in the two cycles the synchronizer takes to assert
+  task automatic cfg_pulse();
+    cfg_rst_n = 1'b0;
+    cfg_check = 0;
+    repeat (3) @(negedge clk_cfg);
+    cfg_check = 1;
+    repeat (4) @(negedge clk_cfg);
+    cfg_rst_n = 1'b1;
+    repeat (2) @(negedge clk_cfg);
+  endtask
+
+  initial begin : master
+    command_t c;
+    repeat (5) @(negedge clk_cfg);
+    cfg_rst_n = 1'b1;
+    cfg_check = 1;
+    forever begin
+      @(negedge clk_cfg);
+      while (commands.size() != 0) begin
+        c = commands.pop_front();
+        case (c.kind)
+          CMD_AFTER:
+            while (step < c.at)
+              @(negedge clk_cfg);
+          CMD_CUT:
+            cut_off(c);
+          CMD_PULSE:
+            cfg_pulse();
+          default:
+            xfer(c);
+        endcase
+        finished++;
+      end
+    end
+  end
+
+  function automatic logic [15:0] band_addr(int b, int a);
+    return 16'(16'h1000 * (b + 1) + a);
+  endfunction
+
+  function automatic void read_band(int b);
+    rd(band_addr(b, BSTATUS));
+    rd(band_addr(b, CEILING));
+    rd(band_addr(b, CEILING_LIVE));
+    rd(band_addr(b, LOADED));
+  endfunction
+
+  function automatic void read_all();
+    rd(STATUS);
+    for (int b = 0; b < 4; b++)
+      read_band(b);
+  endfunction
+
+  // coefficient sets
+
+  function automatic void load_words(int b, int first, int last, int kind);
+    for (int w = first; w <= last; w++) begin
+      wr(band_addr(b, COEF + 2 * w), gen.coef_value(kind, b, 2 * w));
+      wr(band_addr(b, COEF + 2 * w + 1), gen.coef_value(kind, b, 2 * w + 1));
+    end
+  endfunction
+
+  function automatic void load_all(int kind);
+    for (int b = 0; b < 4; b++)
+      load_words(b, 0, 511, kind);
+  endfunction
+
+  function automatic void set_ceilings(logic [11:0] c0, logic [11:0] c1, logic [11:0] c2, logic [11:0] c3);
+    wr(band_addr(0, CEILING), {20'h0, c0});
+    wr(band_addr(1, CEILING), {20'h0, c1});
+    wr(band_addr(2, CEILING), {20'h0, c2});
+    wr(band_addr(3, CEILING), {20'h0, c3});
+  endfunction
+
+  function automatic void random_ceilings();
+    set_ceilings(gen.random_ceiling(), gen.random_ceiling(), gen.random_ceiling(), gen.random_ceiling());
+  endfunction
+
+  task automatic core_reset_idle();
+    gen.plan_reset(4, 28);
+    gen.plan_reach(40);
+    void'(plan_go());
+    drain();
+  endtask
+
+  // start of every run
+
+  task automatic init_run();
+    command_t c;
+    gen.plan_reset(-1, 60);
+    void'(plan_go());
+    while (step < accept_from)
+      @(negedge clk_core);
+    c.kind = CMD_XFER;
+    c.we = 1'b0;
+    c.raw = 1'b1;
+    c.addr = REVISION;
+    c.data = 32'h0;
+    c.at = 0;
+    commands.push_back(c);
+    posted++;
+    rd(ID);
+    rd(REVISION);
+    sync_regs();
+    if (profile)
+      $display("profile revision, SEGMENTS %0d", segments);
+    else
+      $display("base revision");
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    realtime frames_start;
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    frames_start = $realtime;
+    measuring = 1;
+    void'(gen.plan_frames(0, 10, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    measuring = 0;
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE bins_per_cycle %0.3f", real'(bins_seen) / real'(last_out - first_out + 1));
+    $display("FIGURE frames_start_ns %0.3f", frames_start);
+    $display("FIGURE frames_end_ns %0.3f", $realtime);
+    if (latency_max != LATENCY)
+      fail($sformatf("largest port latency %0d cycles", latency_max));
+    read_all();
+    sync_regs();
+  endtask
+
+  // idle
+
+  task automatic test_idle();
+    longint base;
+    realtime idle_start, idle_end;
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    idle_start = $realtime;
+    gen.plan_reach(2999);
+    void'(gen.plan_frames(3000, 2, BINS_RANDOM));
+    base = plan_go();
+    wait_step(base + 3000);
+    idle_end = $realtime;
+    drain();
+    repeat (40) @(negedge clk_core);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    read_all();
+    sync_regs();
+  endtask
+
+  // commit
+
+  task automatic test_commit();
+    longint base;
+    int offsets [16] = '{100, 70, 50, 40, 22, 21, 20, 19, 18, 17, 16, 15, 14, 13, 12, 11};
+
+    // first set live, second set loaded
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    read_all();
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    sync_regs();
+
+    // swap close to a frame start
+    gen.junk = 1;
+    void'(gen.plan_frames(0, 4, BINS_RANDOM));
+    base = plan_go();
+    after(base + 512 - 24);
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    drain();
+    read_all();
+    sync_regs();
+
+    // ceiling-only commits swept across the frame start
+    void'(gen.plan_frames(0, 2 * 16 + 1, BINS_RANDOM));
+    base = plan_go();
+    foreach (offsets[i]) begin
+      after(base + 1024 * i + 80);
+      random_ceilings();
+      after(base + 1024 * i + 512 - offsets[i]);
+      wr(COMMIT, 32'h1);
+    end
+    sync_regs();
+    drain();
+    read_all();
+    sync_regs();
+
+    // end of burst in three bands, staggered, while band 2 is paused
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    sync_regs();
+    void'(gen.plan_run(0, 0, 0, 512, BINS_RANDOM));
+    void'(gen.plan_run(1, 0, 0, 200, BINS_RANDOM));
+    void'(gen.plan_run(1, 208, 200, 312, BINS_RANDOM));
+    void'(gen.plan_run(3, 0, 0, 100, BINS_RANDOM));
+    void'(gen.plan_run(3, 116, 100, 412, BINS_RANDOM));
+    void'(gen.plan_run(2, 0, 0, 400, BINS_RANDOM));
+    void'(gen.plan_run(2, 800, 400, 112, BINS_RANDOM));
+    void'(gen.plan_frames(1000, 1, BINS_RANDOM));
+    base = plan_go();
+    after(base + 519 - 20);
+    wr(COMMIT, 32'h1);
+    rd(band_addr(2, BSTATUS));
+    rd(band_addr(0, BSTATUS));
+    wr(COMMIT, 32'h1);
+    sync_regs();
+    drain();
+    read_all();
+
+    // only band 2 reloaded
+    load_words(2, 0, 511, COEF_RANDOM);
+    rd(band_addr(2, LOADED));
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    void'(gen.plan_frames(0, 2, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
+    read_all();
+    sync_regs();
+  endtask
+
+  // limiter
+
+  logic [11:0] limit_ceilings [10][4] = '{
+    '{12'h000, 12'hFFF, 12'h100, 12'h0A7},
+    '{12'h001, 12'h010, 12'h400, 12'h7FF},
+    '{12'h7FF, 12'h0FF, 12'h002, 12'h555},
+    '{12'h100, 12'h7FD, 12'h0C3, 12'h800},
+    '{12'hBFF, 12'h3FF, 12'h6DB, 12'h020},
+    '{12'h040, 12'h200, 12'hFFE, 12'h5A5},
+    '{12'h5A5, 12'h040, 12'h200, 12'h001},
+    '{12'h3FF, 12'hBFF, 12'h7FF, 12'h100},
+    '{12'h0A7, 12'h6DB, 12'h0FF, 12'h400},
+    '{12'hFFF, 12'h000, 12'h7FD, 12'h010}
+  };
+
+  // Bands 1 and 2 hold the limiter table; their exponents cover every
+  // interval. Bands 0 and 3 keep the unknown reset table and get zero bins.
+  task automatic test_limiter();
+    int c1, c2;
+    load_words(1, 0, 511, COEF_LIMIT);
+    load_words(2, 0, 511, COEF_LIMIT);
+    for (int set = 0; set < 20; set++) begin
+      c1 = limit_ceilings[set % 10][(set < 10) ? 0 : 2];
+      c2 = limit_ceilings[set % 10][(set < 10) ? 1 : 3];
+      wr(band_addr(1, CEILING), 32'(c1));
+      wr(band_addr(2, CEILING), 32'(c2));
+      wr(COMMIT, 32'h1);
+      rd(band_addr(1, CEILING_LIVE));
+      rd(band_addr(2, BSTATUS));
+      sync_regs();
+      for (int b = 0; b < 4; b++) begin
+        void'(gen.plan_run(b, 0, 0, 512, (b == 1 || b == 2) ? BINS_HALF : BINS_ZERO));
+        void'(gen.plan_run(b, 512, 0, 512, (b == 0 || b == 3) ? BINS_ZERO : (set % 2 == 0) ? BINS_FULL : BINS_RANDOM));
+      end
+      void'(plan_go());
+      drain();
+    end
+    read_all();
+    sync_regs();
+  endtask
+
+  // frames
+
+  task automatic test_frames();
+    longint base;
+    int at;
+
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    load_words(0, 480, 511, COEF_RANDOM);
+    load_words(1, 0, 31, COEF_RANDOM);
+    read_all();
+    sync_regs();
+    gen.junk = 1;
+
+    // aligned, then band 2 three cycles late, then aligned again
+    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, (b == 2) ? 515 : 512, 0, 512, BINS_RANDOM));
+    void'(gen.plan_frames(1100, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    rd(STATUS);
+    wr(STATUS, 32'h1);
+    rd(STATUS);
+    sync_regs();
+
+    // upper band 480 cycles late, so edge RAM writes meet reads
+    for (int b = 0; b < 3; b++)
+      void'(gen.plan_run(b, 0, 0, 512, BINS_RANDOM));
+    void'(gen.plan_run(3, 480, 0, 512, BINS_RANDOM));
+    void'(gen.plan_frames(992, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    rd(STATUS);
+    wr(STATUS, 32'h8);
+    rd(STATUS);
+    wr(STATUS, 32'h1);
+    rd(STATUS);
+    sync_regs();
+
+    // short frames, and an extra one in band 1 that the others later match
+    for (int b = 0; b < 4; b++) begin
+      void'(gen.plan_run(b, 0, 0, 300, BINS_RANDOM));
+      void'(gen.plan_run(b, 300, 0, 512, BINS_RANDOM));
+    end
+    void'(gen.plan_run(1, 812, 0, 40, BINS_RANDOM));
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, 852, 0, 512, BINS_RANDOM));
+    for (int b = 0; b < 4; b++)
+      if (b != 1)
+        void'(gen.plan_run(b, 1364, 0, 40, BINS_RANDOM));
+    void'(gen.plan_frames(1404, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    read_all();
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1);
+    wr(STATUS, 32'hF);
+    sync_regs();
+
+    // stopped frames: band 1 resumes after exactly 511 empty cycles, band 0 one cycle later
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, 0, 0, 250, BINS_RANDOM));
+    void'(gen.plan_run(1, 249 + 512, 250, 262, BINS_RANDOM));
+    for (int i = 0; i < 5; i++)
+      gen.plan_pair(249 + 513 + i, 0, 250 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
+    gen.plan_reach(1300);
+    base = plan_go();
+    after(base + 300);
+    rd(band_addr(2, BSTATUS));
+    rd(band_addr(1, BSTATUS));
+    sync_regs();
+    drain();
+    read_all();
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h3);
+    sync_regs();
+
+    // long frames, then pauses inside a frame
+    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 6; i++)
+        gen.plan_pair(512 + i + 2 * b, b, 512 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
+    at = 600;
+    void'(gen.plan_run(0, at, 0, 200, BINS_RANDOM));
+    void'(gen.plan_run(0, at + 300, 200, 312, BINS_RANDOM));
+    void'(gen.plan_run(1, at, 0, 20, BINS_RANDOM));
+    void'(gen.plan_run(1, at + 21, 20, 492, BINS_RANDOM));
+    void'(gen.plan_run(2, at, 0, 490, BINS_RANDOM));
+    void'(gen.plan_run(2, at + 495, 490, 22, BINS_RANDOM));
+    void'(gen.plan_run(3, at, 0, 400, BINS_RANDOM));
+    void'(gen.plan_run(3, at + 437, 400, 112, BINS_RANDOM));
+    void'(gen.plan_frames(at + 1000, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    read_all();
+    sync_regs();
+
+    // stale edge bins: the frame after a core reset must not merge the frame before it
+    core_reset_idle();
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, 0, 0, 230, BINS_ZERO));
+    void'(gen.plan_run(1, 0, 0, 32, BINS_RANDOM));
+    gen.plan_reset(200, 240);
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, 245, 0, 512, BINS_ZERO));
+    void'(gen.plan_run(0, 245 + 480, 480, 32, BINS_RANDOM));
+    void'(gen.plan_run(1, 245, 0, 10, BINS_RANDOM));
+    for (int p = 10; p < 512; p++)
+      gen.plan_drop(245 + p, 1);
+    gen.plan_reach(245 + 512 + 600);
+    void'(plan_go());
+    drain();
+    read_all();
+    sync_regs();
+  endtask
+
+  // core reset
+
+  task automatic test_core_reset();
+    longint base;
+
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    for (int b = 0; b < 4; b++)
+      load_words(b, 0, 63, COEF_RANDOM);
+    read_all();
+    sync_regs();
+    gen.junk = 1;
+
+    // reset in mid-traffic with a ceiling write in flight
+    void'(gen.plan_frames(0, 2, BINS_RANDOM));
+    gen.plan_reset(900, 940);
+    for (int i = 940; i < 945; i++)
+      for (int b = 0; b < 4; b++)
+        gen.plan_pair(i, b, 0, 1'b1, gen.bin_pair(BINS_RANDOM));
+    for (int f = 0; f < 3; f++)
+      for (int b = 0; b < 4; b++)
+        void'(gen.plan_run(b, 945 + 64 * f, 0, 64, BINS_RANDOM));
+    gen.plan_reach(945 + 192 + 600);
+    base = plan_go();
+    after(base + 900 - 24);
+    wr(band_addr(1, CEILING), 32'h123);
+    sync_regs();
+    if (last_ack_step <= base + 900)
+      fail("the ceiling write was acknowledged before the core reset, so it was not in flight");
+    rd(band_addr(1, CEILING));
+    sync_regs();
+    drain();
+    read_all();
+    sync_regs();
+
+    // reset in mid-frame, then an access and a frame start in the first cycles allowed
+    for (int b = 0; b < 4; b++) begin
+      void'(gen.plan_run(b, 0, 0, 64, BINS_RANDOM));
+      void'(gen.plan_run(b, 64, 64, 448, BINS_ZERO));
+    end
+    gen.plan_reset(300, 340);
+    for (int i = 340; i < 345; i++)
+      for (int b = 0; b < 4; b++)
+        gen.plan_pair(i, b, 0, 1'b1, gen.bin_pair(BINS_RANDOM));
+    for (int b = 0; b < 4; b++) begin
+      void'(gen.plan_run(b, 345, 0, 64, BINS_RANDOM));
+      void'(gen.plan_run(b, 345 + 64, 64, 448, BINS_ZERO));
+    end
+    base = plan_go();
+    after(base + 345);
+    wr(band_addr(3, CEILING), 32'h0456);
+    rd(band_addr(3, CEILING));
+    read_all();
+    sync_regs();
+    drain();
+    read_all();
+    sync_regs();
+  endtask
+
+  // cfg reset
+
+  task automatic test_cfg_reset();
+    longint base;
+
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    load_words(2, 0, 511, COEF_RANDOM);
+    load_words(3, 0, 510, COEF_RANDOM);
+    wr(band_addr(3, COEF + 1022), gen.coef_value(COEF_RANDOM, 3, 1022));
+    read_all();
+    sync_regs();
+    gen.junk = 1;
+    void'(gen.plan_frames(0, 6, BINS_RANDOM));
+    base = plan_go();
+
+    // the word-completing write is cut off, then a commit in the first cycle
+    after(base + 600);
+    post(CMD_CUT, 1'b1, band_addr(3, COEF + 1023), gen.coef_value(COEF_RANDOM, 3, 1023), 0);
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    drain();
+    read_all();
+
+    // an idle pulse, then a read in the first cycle
+    post(CMD_PULSE, 1'b0, 16'h0, 32'h0, 0);
+    rd(ID);
+    wr(SCRATCH, 32'hC0FF_EE11);
+    rd(SCRATCH);
+    read_all();
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+  endtask
+
+  // register port
+
+  task automatic test_regs();
+    logic [15:0] targets [15] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h1000, 16'h1001,
+                                  16'h1002, 16'h1003, 16'h1100, 16'h1400, 16'h2001, 16'h3001, 16'h4001, 16'h4003};
+    logic [15:0] alias_addr;
+    longint base;
+
+    // identity, scratch and reset values
+    rd(ID);
+    foreach (targets[i])
+      if (targets[i] != SCRATCH)
+        rd(targets[i]);
+    wr(SCRATCH, 32'hFFFF_FFFF);
+    rd(SCRATCH);
+    wr(SCRATCH, 32'h0);
+    rd(SCRATCH);
+    for (int i = 0; i < 32; i++) begin
+      wr(SCRATCH, 32'h1 << i);
+      rd(SCRATCH);
+    end
+    wr(SCRATCH, 32'hA5A5_5A5A);
+    rd(SCRATCH);
+    read_all();
+    rd(band_addr(2, COEF + 17));
+
+    // stage across a core reset
+    wr(band_addr(1, COEF + 10), 32'h1111_2222);
+    sync_regs();
+    core_reset_idle();
+    wr(band_addr(1, COEF + 11), 32'h3333_4444);
+    read_band(1);
+    wr(band_addr(1, BSTATUS), 32'h0);
+    rd(band_addr(1, BSTATUS));
+    wr(band_addr(1, BSTATUS), 32'h4);
+    rd(band_addr(1, BSTATUS));
+    rd(SCRATCH);
+
+    // lone and mismatched odd writes
+    wr(band_addr(0, COEF + 7), 32'h0101_0202);
+    rd(band_addr(0, BSTATUS));
+    wr(band_addr(0, BSTATUS), 32'h1B);
+    rd(band_addr(0, BSTATUS));
+    wr(band_addr(0, BSTATUS), 32'h04);
+    rd(band_addr(0, BSTATUS));
+    wr(band_addr(0, COEF + 4), 32'h0303_0404);
+    wr(band_addr(0, COEF + 7), 32'h0505_0606);
+    read_band(0);
+
+    // band 0 table, with a replaced stage on words 5 and 6
+    for (int w = 0; w < 512; w++) begin
+      if (w == 5) begin
+        wr(band_addr(0, COEF + 10), gen.coef_value(COEF_RANDOM, 0, 10));
+        wr(band_addr(0, COEF + 10), gen.coef_value(COEF_RANDOM, 0, 10));
+        wr(band_addr(0, COEF + 11), gen.coef_value(COEF_RANDOM, 0, 11));
+      end else if (w == 6) begin
+        wr(band_addr(0, COEF + 12), gen.coef_value(COEF_RANDOM, 0, 12));
+        wr(band_addr(0, COEF + 14), gen.coef_value(COEF_RANDOM, 0, 14));
+        wr(band_addr(0, COEF + 13), gen.coef_value(COEF_RANDOM, 0, 13));
+        rd(band_addr(0, LOADED));
+        wr(band_addr(0, COEF + 12), gen.coef_value(COEF_RANDOM, 0, 12));
+        wr(band_addr(0, COEF + 13), gen.coef_value(COEF_RANDOM, 0, 13));
+      end else begin
+        load_words(0, w, w, COEF_RANDOM);
+      end
+      if (w % 128 == 0)
+        rd(band_addr(0, LOADED));
+    end
+    read_band(0);
+
+    // no commit through band address 0x00F, nor with bit 0 clear
+    wr(band_addr(0, CEILING), 32'h0333);
+    wr(band_addr(2, CEILING), 32'h0222);
+    wr(band_addr(0, BAND_COMMIT), 32'h1);
+    wr(band_addr(2, BAND_COMMIT), 32'hFFFF_FFFF);
+    wr(COMMIT, 32'hFFFF_FFFE);
+    read_all();
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    gen.junk = 1;
+    void'(gen.plan_run(0, 0, 0, 512, BINS_RANDOM));
+    for (int b = 1; b < 4; b++)
+      void'(gen.plan_run(b, 0, 0, 512, BINS_ZERO));
+    void'(plan_go());
+    drain();
+
+    // decode: every address one bit away from a register
+    foreach (targets[i]) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        alias_addr = targets[i] ^ (16'h1 << bit_index);
+        wr(alias_addr, 32'h0000_0F00 | 32'(bit_index) | (32'(i) << 16));
+        rd(alias_addr);
+      end
+      rd(targets[i]);
+    end
+    read_all();
+
+    // status events and write-one-to-clear
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
+    wr(STATUS, 32'hF);
+    sync_regs();
+    for (int b = 0; b < 4; b++) begin
+      void'(gen.plan_run(b, 0, 0, 100, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+      void'(gen.plan_run(b, 100 + b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+    end
+    gen.plan_pair(700, 2, 3, 1'b0, gen.bin_pair(BINS_RANDOM));
+    for (int b = 0; b < 4; b++)
+      void'(gen.plan_run(b, 800 + 480 * b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+    void'(plan_go());
+    drain();
+    read_all();
+    for (int k = 0; k < 4; k++) begin
+      wr(STATUS, 32'h1 << k);
+      rd(STATUS);
+    end
+    for (int k = 0; k < 5; k++) begin
+      wr(band_addr(2, BSTATUS), 32'h1 << k);
+      rd(band_addr(2, BSTATUS));
+    end
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
+    sync_regs();
+
+    // writes while a commit is pending after a stopped frame
+    void'(gen.plan_run(0, 0, 0, 100, BINS_RANDOM));
+    base = plan_go();
+    after(base + 100);
+    wr(COMMIT, 32'h1);
+    wr(band_addr(0, CEILING), 32'h0444);
+    rd(band_addr(0, BSTATUS));
+    rd(band_addr(0, CEILING));
+    after(base + 99 + 520);
+    read_band(0);
+    wr(band_addr(0, CEILING), 32'h0444);
+    rd(band_addr(0, CEILING));
+    sync_regs();
+
+    // the same with a paused frame and every kind of held write
+    for (int k = 0; k < 6; k++)
+      void'(gen.plan_run(0, 300 * k, 60 * k, 60, BINS_RANDOM));
+    base = plan_go();
+    after(base + 60);
+    wr(COMMIT, 32'h1);
+    wr(band_addr(0, CEILING), 32'h0555);
+    wr(band_addr(0, COEF + 20), 32'h1234_5678);
+    wr(band_addr(0, COEF + 21), 32'h9ABC_DEF0);
+    wr(band_addr(0, PROFILE + 1), 32'h0321);
+    wr(PROFILE_ALL + 16'h2, 32'h0765);
+    wr(band_addr(1, CEILING), 32'h0111);
+    wr(COMMIT, 32'h1);
+    read_all();
+    after(base + 300 * 5 + 60 + 520);
+    read_all();
+    rd(SCRATCH);
+    sync_regs();
+  endtask
+
+  // profile entries
+
+  function automatic logic [11:0] profile_value(int b, int j);
+    return 12'(12'h040 + ((j * 37 + b * 11) % 64) * 12'h010);
+  endfunction
+
+  task automatic test_profile();
+    int probe [6] = '{0, 1, 15, 31, 47, 63};
+    longint base;
+
+    if (!profile) begin
+      for (int b = 0; b < 4; b++)
+        foreach (probe[i]) begin
+          wr(band_addr(b, PROFILE + probe[i]), 32'h0123 + probe[i]);
+          rd(band_addr(b, PROFILE + probe[i]));
+        end
+      wr(PROFILE_ALL, 32'h0456);
+      wr(PROFILE_ALL + 16'd5, 32'h0456);
+      wr(PROFILE_ALL + 16'd31, 32'h0456);
+      load_words(0, 0, 511, COEF_LARGE);
+      set_ceilings(12'h100, 12'h2A0, 12'h333, 12'h7FF);
+      wr(COMMIT, 32'h1);
+      read_all();
+      sync_regs();
+      void'(gen.plan_run(0, 0, 0, 512, BINS_HALF));
+      for (int b = 1; b < 4; b++)
+        void'(gen.plan_run(b, 0, 0, 512, BINS_ZERO));
+      void'(plan_go());
+      drain();
+      return;
+    end
+
+    load_all(COEF_LARGE);
+    wr(COMMIT, 32'h1);
+    read_all();
+
+    // entries of every segment
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < segments; j++)
+        wr(band_addr(b, PROFILE + j), {20'h0, profile_value(b, j)});
+    for (int b = 0; b < 4; b++) begin
+      rd(band_addr(b, PROFILE));
+      rd(band_addr(b, PROFILE + segments - 1));
+      rd(band_addr(b, PROFILE + segments));
+    end
+    wr(COMMIT, 32'h1);
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(gen.plan_frames(512, 1, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+
+    // all bands at once, and entries beyond SEGMENTS
+    for (int j = 0; j < segments; j++)
+      wr(PROFILE_ALL + 16'(j), {20'h0, profile_value(3, segments - 1 - j)});
+    wr(PROFILE_ALL + 16'(segments), 32'h0FFF);
+    wr(band_addr(1, PROFILE + segments), 32'h0777);
+    rd(band_addr(1, PROFILE + segments));
+    rd(band_addr(2, PROFILE + 7));
+    wr(COMMIT, 32'h1);
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(plan_go());
+    drain();
+
+    // a ceiling write sets every entry
+    wr(band_addr(2, CEILING), 32'h0180);
+    rd(band_addr(2, PROFILE + 3));
+    rd(band_addr(2, PROFILE + segments - 1));
+    wr(band_addr(0, PROFILE + 2), 32'h0090);
+    wr(COMMIT, 32'h1);
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(plan_go());
+    drain();
+
+    // held profile writes while band 0 waits for its next frame
+    for (int k = 0; k < 4; k++)
+      void'(gen.plan_run(0, 300 * k, 80 * k, 80, BINS_HALF));
+    base = plan_go();
+    after(base + 80);
+    wr(COMMIT, 32'h1);
+    wr(band_addr(0, PROFILE + 3), 32'h0333);
+    wr(PROFILE_ALL + 16'd4, 32'h0444);
+    read_all();
+    for (int b = 0; b < 4; b++)
+      rd(band_addr(b, PROFILE + 4));
+    after(base + 900 + 80 + 520);
+    sync_regs();
+    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(plan_go());
+    drain();
+    read_all();
+    sync_regs();
+
+    // reset values
+    core_reset_idle();
+    for (int b = 0; b < 4; b++)
+      rd(band_addr(b, PROFILE + b));
+    sync_regs();
+  endtask
+
+  // random traffic and register activity
+
+  bit traffic_done = 0;
+
+  task automatic random_traffic(int episodes);
+    int at, kind, late, cut;
+    for (int e = 0; e < episodes; e++) begin
+      kind = gen.rand_below(20);
+      at = gen.rand_below(12);
+      if (kind < 10) begin
+        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+      end else if (kind < 13) begin
+        for (int b = 0; b < 4; b++) begin
+          cut = 1 + gen.rand_below(510);
+          void'(gen.plan_run(b, at, 0, cut, BINS_RANDOM));
+          void'(gen.plan_run(b, at + cut + gen.rand_below(40), cut, 512 - cut, BINS_RANDOM));
+        end
+      end else if (kind < 15) begin
+        cut = 1 + gen.rand_below(511);
+        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+        for (int b = 0; b < 4; b++)
+          gen.plan_sof(at + cut, b);
+      end else if (kind < 17) begin
+        late = 1 + gen.rand_below(4);
+        cut = gen.rand_below(4);
+        for (int b = 0; b < 4; b++)
+          void'(gen.plan_run(b, at + ((b == cut) ? late : 0), 0, 512, BINS_RANDOM));
+      end else if (kind < 19) begin
+        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < gen.rand_below(6); i++)
+            gen.plan_pair(at + 512 + i, b, 512 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
+      end else begin
+        cut = 1 + gen.rand_below(500);
+        for (int b = 0; b < 4; b++)
+          void'(gen.plan_run(b, at, 0, cut, BINS_RANDOM));
+        gen.plan_reach(at + cut + 520);
+      end
+      void'(plan_go());
+      while (stim.size() >= 200)
+        @(negedge clk_core);
+    end
+    drain();
+    traffic_done = 1;
+  endtask
+
+  task automatic random_registers();
+    int b, op, w;
+    while (!traffic_done) begin
+      b = gen.rand_below(4);
+      op = gen.rand_below(20);
+      if (op < 5) begin
+        wr(band_addr(b, CEILING), {20'h0, gen.random_ceiling()});
+      end else if (op < 7) begin
+        wr(COMMIT, 32'h1);
+      end else if (op < 13) begin
+        rd(band_addr(b, gen.rand_below(4)));
+      end else if (op < 15) begin
+        wr(band_addr(b, BSTATUS), 32'(gen.rand_below(32)));
+      end else if (op < 17) begin
+        rd(STATUS);
+        wr(STATUS, 32'(gen.rand_below(16)));
+      end else if (op < 19) begin
+        w = gen.rand_below(512);
+        wr(band_addr(b, COEF + 2 * w), gen.coef_value(COEF_RANDOM, b, 2 * w));
+        wr(band_addr(b, COEF + 2 * w + 1 + 2 * gen.rand_below(2)), gen.coef_value(COEF_RANDOM, b, 2 * w + 1));
+      end else begin
+        wr(SCRATCH, 32'(gen.rand64()));
+        rd(SCRATCH);
+      end
+      sync_regs();
+      repeat (gen.rand_below(3)) @(negedge clk_cfg);
+    end
+  endtask
+
+  task automatic test_random();
+    load_all(COEF_RANDOM);
+    random_ceilings();
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+    gen.junk = 1;
+    fork
+      random_traffic(24);
+      random_registers();
+    join
+    read_all();
+    sync_regs();
+  endtask
+
+  // run
+
+  initial begin : main
+    demb_ref first;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    gen = new(seed, test_name);
+    first = new();
+    states.push_back(first);
+    init_run();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "commit": test_commit();
+      "limiter": test_limiter();
+      "frames": test_frames();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "regs": test_regs();
+      "profile": test_profile();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    repeat (40) @(negedge clk_core);
+    $display("%0d register transfers, %0d clk_core cycles, at most %0d reference states at once",
+             xfers.size(), step, states_peak);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
