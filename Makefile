@@ -23,7 +23,8 @@ $(1)_BUILD = build/$(1)-$(VARIANT)
 $(1)_FILES := $$(call rtl_files,$(1))
 
 # the settings that each stage reads: a stage reruns when its own change
-$(1)_SYNTH_SET = DESIGN=$$($(1)_DESIGN) LIB_FILES="$(SLOW_LIBS)" RTL_FILES="$$($(1)_FILES)" \
+$(1)_SYNTH_SET = DESIGN=$$($(1)_DESIGN) RTL_FILES="$$($(1)_FILES)" \
+	SYNTH_LIB_FILES="$$(foreach vt,$$($(1)_SYNTH_VT),$$(call slow_libs,$$(vt)))" \
 	KIT_MACROS="$(KIT_MACROS)" KIT_MACRO_LIBS="$(foreach m,$(KIT_MACROS),$(LIB_DIR)/$(m).lib)" \
 	BLACKBOXES="$$($(1)_BLACKBOXES)" KEEP_MODULES="$$($(1)_KEEP_MODULES)" \
 	DFF_LIB_FILE=$(DFF_LIB_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" \

@@ -4,9 +4,9 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # mode
-# functional mode: scan shift is off
+# scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: test overrides are off
+# test overrides are off in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation

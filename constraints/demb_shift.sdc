@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
 # mode
-# shift mode: scan flops take their scan input
+# scan flops take their scan input in shift mode
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: test overrides are on
+# test overrides are on in shift mode
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "demb_tb",
     "files": [
@@ -26,19 +34,46 @@
       "rtl/demb_merge.sv",
       "rtl/demb_stitch.sv",
       "rtl/demb.sv",
+      "tb/demb_ref_pkg.sv",
+      "tb/demb_stim_pkg.sv",
       "tb/demb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_band0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=commit",
+      "+test=limiter",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regs",
+      "+test=profile",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/demb_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/band_func.sdc", "constraints/band_shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/band_func.sdc",
+      "constraints/band_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "clk_cfg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "demb_tb",
-    "files": ["tb/demb_tb.sv"],
+    "files": [
+      "tb/demb_ref_pkg.sv",
+      "tb/demb_stim_pkg.sv",
+      "tb/demb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=commit",
+      "+test=limiter",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regs",
+      "+test=profile",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/demb_model.py",
-  "macros": ["demb_band", "fakeram_32x46", "fakeram_256x64"],
+  "macros": [
+    "demb_band",
+    "fakeram_32x46",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/demb_func.sdc", "constraints/demb_shift.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 14},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/demb_func.sdc",
+      "constraints/demb_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 14
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -81,7 +81,9 @@ channel, whose mouth must pass the 282 signal pins of the pair. The
 channel offers 300 vertical M3 tracks (the rings use only M4 and M5) and 135
 M5 tracks between the rings, 435 in all, and M5 also runs over the macros.
 A 2.16 um halo holds the supply rings, and the back-to-back macros of the
-two banks stand two halos apart. The channels and their mouths are soft
+two banks stand two halos apart. The macro origins lie on a 2.16 um grid
+(rows and M4 tracks), so up to 2.16 um is left between the halo and the
+core edge, and the rows there are removed. The channels and their mouths are soft
 placement blockages, so that hold buffers for the SRAM inputs can still be
 placed there.
 

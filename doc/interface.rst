@@ -182,8 +182,9 @@ reset pipeline.
      - scan, as at the top
 
 ``out_data`` keeps the last result while ``out_valid`` is low. A new
-``cfg_req`` comes only after the previous ``cfg_ack``. While ``core_rst_n`` is
-low the band gives no ``cfg_ack``.
+``cfg_req`` comes only after the previous ``cfg_ack``. The band is in reset
+from the first clock edge at which it samples ``core_rst_n`` low, and gives no
+``cfg_ack`` for a request sampled at or after that edge.
 
 Band datapath
 -------------
@@ -238,8 +239,9 @@ A commit (a write to the top's ``COMMIT`` register) reaches all four bands in
 the same clk_core cycle and makes each band's commit pending. A band applies a
 pending commit at the first of these two points:
 
-* an accepted ``in_sof``, in the cycle of the commit or later. The frame that
-  this pair opens is the first one to use the new state.
+* an accepted ``in_sof``, in the cycle after the band's ``cfg_req`` for the
+  commit or later. The frame that this pair opens is the first one to use the
+  new state.
 * a cycle in which the band has no open frame and no read in flight in E0 to
   E2.
 
@@ -273,8 +275,9 @@ quantities are integers of the formats above.
 6. s = floor(C x R(i) / 4096).
 7. re' = sign(re) x floor(a x s / 2^k), im' = sign(im) x floor(b x s / 2^k).
 
-A limited coefficient therefore has m' below 16 C and, apart from the
-truncations, at least 64/65 of it.
+A limited coefficient therefore has m' at most 16 C and, apart from the
+truncations, at least 64/65 of it. The model's sweep over every m finds
+m' >= 16 C x 64/65 - 212/65.
 
 Complex multiply
 ~~~~~~~~~~~~~~~~
@@ -470,10 +473,13 @@ Where requests meet
      - Outcome
    * - table, ceiling or profile write while a commit is pending
      - acknowledged, discarded, ``DISCARD`` set
-   * - commit in the cycle of an accepted ``in_sof``
+   * - band ``cfg_req`` for a commit in the cycle before an accepted ``in_sof``
      - the frame opened by that ``in_sof`` uses the new state
-   * - commit one or more cycles after an accepted ``in_sof``
+   * - band ``cfg_req`` for a commit in the cycle of an accepted ``in_sof`` or later
      - that frame keeps the old state; the next frame uses the new one
+   * - commit through the register port near a frame start
+     - the port's crossing decides which frame is the first to use the new
+       state, but it is the same frame in all four bands
    * - commit while a frame is open but paused
      - waits for the next ``in_sof`` (or for the frame's time-out)
    * - commit with the inactive bank not completely loaded

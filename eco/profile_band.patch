@@ -1,6 +1,6 @@
 diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
---- a/rtl/band_ctrl.sv	2026-12-22 06:31:57.462296769 +0000
-+++ b/rtl/band_ctrl.sv	2026-12-22 06:31:57.463568787 +0000
+--- a/rtl/band_ctrl.sv	2026-12-22 06:53:48.685629641 +0000
++++ b/rtl/band_ctrl.sv	2026-12-22 06:53:48.686940247 +0000
 @@ -1,4 +1,6 @@
 -module band_ctrl (
 +module band_ctrl #(
@@ -35,19 +35,17 @@ diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
    logic commit_request;
    logic pending;
    logic pending_now;
-@@ -52,6 +57,11 @@
+@@ -52,6 +57,9 @@
    logic [4:0] status_clear;
    logic [4:0] status_set;
    logic [11:0] pending_ceiling;
 +  logic [11:0] live_ceiling;
 +  logic [11:0] pending_profile [SEGMENTS];
 +  logic [11:0] live_profile [SEGMENTS];
-+  logic [11:0] current_profile [SEGMENTS];
-+  logic applied;
    logic [31:0] read_value;
  
    // reset root and leaf
-@@ -84,9 +94,11 @@
+@@ -84,9 +92,11 @@
    assign write = request & request_we;
    assign select_ceiling = request_addr == ADDR_CEILING;
    assign select_coef = request_addr[11:10] == 2'b01;
@@ -60,7 +58,7 @@ diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
    assign coef_write = write & ~pending & select_coef;
    assign coef_index = request_addr[9:0];
    assign coef_data = request_data;
-@@ -121,6 +133,44 @@
+@@ -121,6 +131,29 @@
      end
    end
  
@@ -74,38 +72,23 @@ diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
 +      end else begin
 +        if (write && !pending && (select_ceiling || (select_profile && int'(profile_entry) == entry)))
 +          pending_profile[entry] <= request_data[11:0];
-+        if (applied)
++        if (apply)
 +          live_profile[entry] <= pending_profile[entry];
 +      end
 +    end
-+  end
-+
-+  // the live entries are copied one cycle after the commit, and the lookup
-+  // reads the pending entries in that cycle, which keeps in_sof off the
-+  // enables of every live entry
-+  always_ff @(posedge clk) begin
-+    if (!reset_root_n)
-+      applied <= 1'b0;
-+    else
-+      applied <= apply;
-+  end
-+
-+  always_comb begin
-+    for (int entry = 0; entry < SEGMENTS; entry++)
-+      current_profile[entry] = applied ? pending_profile[entry] : live_profile[entry];
 +  end
 +
 +  // lane 0 holds bin 2p and lane 1 bin 2p + 1, which can fall in the next segment
 +  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 +    logic [15:0] scaled_bin;
 +    assign scaled_bin = {read_pair, 1'(lane)} * 16'(SEGMENTS);
-+    assign lane_ceiling[lane] = current_profile[scaled_bin[15:10]];
++    assign lane_ceiling[lane] = live_profile[scaled_bin[15:10]];
 +  end
 +
    // status
    assign status_clear = (write && request_addr == ADDR_BSTATUS) ? request_data[4:0] : 5'd0;
    assign status_set = {apply & ~loaded_full, discard, odd_event, long_event, short_event};
-@@ -139,7 +189,7 @@
+@@ -139,7 +172,7 @@
        ADDR_CEILING:      read_value = {20'd0, pending_ceiling};
        ADDR_CEILING_LIVE: read_value = {20'd0, live_ceiling};
        ADDR_LOADED:       read_value = {22'd0, loaded_count};
@@ -115,8 +98,8 @@ diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
    end
  
 diff -ruN a/rtl/demb_band.sv b/rtl/demb_band.sv
---- a/rtl/demb_band.sv	2026-12-22 06:31:57.462472084 +0000
-+++ b/rtl/demb_band.sv	2026-12-22 06:31:57.463869451 +0000
+--- a/rtl/demb_band.sv	2026-12-22 06:53:48.685816775 +0000
++++ b/rtl/demb_band.sv	2026-12-22 06:53:48.687270152 +0000
 @@ -1,4 +1,6 @@
 -module demb_band (
 +module demb_band #(

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/demb_regs.sv b/rtl/demb_regs.sv
---- a/rtl/demb_regs.sv	2026-12-22 06:34:54.524587552 +0000
-+++ b/rtl/demb_regs.sv	2026-12-22 06:34:54.730135156 +0000
-@@ -18,13 +18,15 @@
+--- a/rtl/demb_regs.sv	2026-12-22 06:57:50.135331840 +0000
++++ b/rtl/demb_regs.sv	2026-12-22 06:57:50.335719260 +0000
+@@ -20,13 +20,15 @@
    input  logic [127:0] cfg_rdata
  );
  
@@ -18,7 +18,7 @@ diff -ruN a/rtl/demb_regs.sv b/rtl/demb_regs.sv
    localparam logic [11:0] BAND_COMMIT = 12'h00F;
  
    logic request_seen;
-@@ -38,6 +40,8 @@
+@@ -47,6 +49,8 @@
    logic [31:0] access_wdata;
    logic [3:0] band_select;
    logic commit;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/demb_regs.sv b/rtl/demb_regs.sv
    logic forward;
    logic [3:0] band_request;
    logic [31:0] register_value;
-@@ -88,10 +92,14 @@
+@@ -137,10 +141,14 @@
    end
  
    assign commit = access_we & (access_addr == ADDR_COMMIT) & access_wdata[0];

@@ -119,11 +119,33 @@ def place_band_macros(core):
         x += channel if index % 2 == 0 else gap
         x = snap(x, site_width, math.ceil)
 
-    # hard blockages over the halos, where the supply rings run
+    # The rows north of the SRAM row are cut back to both sides of it, so
+    # that no sliver of one or two rows is left above the macros.
+    row_left = min(m.getBBox().xMin() for m in placed) - um(halo)
+    row_right = max(m.getBBox().xMax() for m in placed) + um(halo)
+    row_top = max(m.getBBox().yMax() for m in placed)
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if box.yMin() < row_top:
+            continue
+        site, spacing = row.getSite(), row.getSpacing()
+        x, y = row.getOrigin()
+        orient, direction, name = row.getOrient(), row.getDirection(), row.getName()
+        odb.dbRow_destroy(row)
+        west_sites = (row_left - x) // spacing
+        east_start = x + -(-(row_right - x) // spacing) * spacing
+        east_sites = (box.xMax() - east_start) // spacing
+        if west_sites > 0:
+            odb.dbRow_create(block, name + "_west", site, x, y, orient, direction, west_sites, spacing)
+        if east_sites > 0:
+            odb.dbRow_create(block, name + "_east", site, east_start, y, orient, direction, east_sites, spacing)
+
+    # hard blockages over the halos, where the supply rings run, up to the
+    # core edge
     for inst in placed:
         box = inst.getBBox()
         odb.dbBlockage_create(block, box.xMin() - um(halo), box.yMin() - um(halo),
-                              box.xMax() + um(halo), min(box.yMax() + um(halo), um(core_y1)))
+                              box.xMax() + um(halo), um(core_y1))
 
     # soft blockages keep logic out of the bank channels and their mouths,
     # so that the 282 SRAM pins of each bank can escape
@@ -132,7 +154,7 @@ def place_band_macros(core):
         left = lo.getBBox().xMax() + um(halo)
         right = hi.getBBox().xMin() - um(halo)
         bottom = lo.getBBox().yMin() - um(halo)
-        blockage = odb.dbBlockage_create(block, left, bottom, right, lo.getBBox().yMax())
+        blockage = odb.dbBlockage_create(block, left, bottom, right, um(core_y1))
         blockage.setSoft()
     return placed
 

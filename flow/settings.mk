@@ -26,6 +26,7 @@ band_KEEP_MODULES =
 band_SCAN_CHAINS = clk_core:0,1,2,3,4,5
 band_ASYNC_PORTS =
 band_TOP_LAYER = M6
+band_SYNTH_VT = LVT RVT SLVT
 
 demb_DESIGN = demb
 demb_MACROS = fakeram_32x46
@@ -34,6 +35,9 @@ demb_KEEP_MODULES = demb_stitch demb_regport demb_regs demb_rst
 demb_SCAN_CHAINS = clk_core:0,1,2 clk_cfg:3
 demb_ASYNC_PORTS = core_rst_n cfg_rst_n
 demb_TOP_LAYER = M7
+# The top maps without SLVT: with it, the stitcher's adders took 27.8% of the
+# cells at synthesis, and timing repair can only add to that share.
+demb_SYNTH_VT = LVT RVT
 
 # synthesis
 # DFFHQx4 and the other flops without a scan twin are kept out, so that every

@@ -5,7 +5,7 @@ set out $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
 
 # liberty views, with every kit macro that the RTL names at any level
-foreach lib [concat $::env(LIB_FILES) $::env(KIT_MACRO_LIBS)] {
+foreach lib [concat $::env(SYNTH_LIB_FILES) $::env(KIT_MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -60,7 +60,7 @@ puts $handle "set_load $::env(ABC_LOAD_IN_FF)"
 close $handle
 
 set lib_args {}
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(SYNTH_LIB_FILES) {
   lappend lib_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use \

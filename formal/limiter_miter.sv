@@ -123,7 +123,7 @@ module limiter_miter (
     logic [11:0] offset;
 
 `ifdef UNTIE_ENTRY
-    // entry 5 starts one above the ceiling, so the miter must fail
+    // entry 5 starts with bit 0 inverted, so the miter must fail
     assign offset = entry == 5 ? 12'h001 : 12'h000;
 `else
     assign offset = 12'h000;

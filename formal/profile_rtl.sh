@@ -1,7 +1,4 @@
 #!/bin/sh
-# Builds the profile revision's RTL beside the base: a copy of rtl/ with
-# eco/profile_band.patch applied and every module renamed with a _profile
-# suffix, in build/profile-rtl/.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +9,7 @@ mkdir -p "$out"
 cp -r "$root/rtl" "$out/"
 (cd "$out" && patch -p1 -s --no-backup-if-mismatch < "$root/eco/profile_band.patch")
 
+# rename every module so that both revisions fit in one design
 modules=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$out"/rtl/*.sv)
 for module in $modules; do
   sed -i "s/\\b$module\\b/${module}_profile/g" "$out"/rtl/*.sv

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: formal/run_proof.sh [proof|untied]
+# usage: formal/run_proof.sh [proof|untied]
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)

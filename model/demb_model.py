@@ -116,14 +116,10 @@ BandOutputs = collections.namedtuple(
     "BandOutputs", "out_data out_valid out_sof cfg_ack cfg_rdata lanes")
 
 
+# step() returns the outputs of the current cycle, then takes the edge at its
+# end. a lane computed from a table word that was never written is None,
+# because the SRAM content is unknown
 class Band:
-    """One demb_band, stepped once per clk_core cycle.
-
-    step() returns the outputs of the current cycle and then takes the
-    rising edge at its end.  A lane or word whose coefficient was never
-    written is None, as the SRAM content is unknown.  The band's own reset
-    tree delays core_rst_n by two cycles.
-    """
 
     def __init__(self, segments=None):
         self.segments = segments
@@ -303,14 +299,10 @@ DembOutputs = collections.namedtuple("DembOutputs", "out_data out_valid out_sof 
 Reply = collections.namedtuple("Reply", "cycle write address data")
 
 
+# register transfers are modelled on the core side of the port, because the
+# clk_cfg crossing has no fixed cycle count. submit() queues a transfer, the
+# core domain performs it once out of reset and idle, and replies receives it
 class Demb:
-    """The top, stepped once per clk_core cycle.
-
-    Register transfers are modelled at the core side of the port: submit()
-    queues a transfer, the core domain performs it when it is out of reset
-    and the previous one has finished, and the finished transfer is
-    appended to replies with its read data.
-    """
 
     def __init__(self, segments=None):
         self.segments = segments

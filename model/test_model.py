@@ -15,7 +15,7 @@ import demb_model as model
 
 def expected_limit(real, imag, ceiling):
     a, b = abs(real), abs(imag)
-    m = max(a, b) + Fraction(min(a, b), 2).__floor__()
+    m = max(a, b) + math.floor(Fraction(min(a, b), 2))
     if m <= 16 * ceiling:
         return real, imag
     k = 0
@@ -46,10 +46,6 @@ def expected_lane(bin_value, coefficient, ceiling):
     return expected_product(bin_value, expected_limit(*coefficient, ceiling))
 
 
-def lane_value(lane):
-    return model.unpack_lane(lane)
-
-
 def limited_magnitude(real, imag):
     a, b = abs(real), abs(imag)
     return max(a, b) + min(a, b) // 2
@@ -66,7 +62,6 @@ def random_bins(generator, count=model.BINS):
 
 
 class Bench:
-    """Drives one band and keeps every cycle's outputs."""
 
     def __init__(self, segments=None):
         self.band = model.Band(segments)
@@ -129,8 +124,8 @@ class Reciprocal(unittest.TestCase):
 CEILINGS = [0x001, 0x010, 0x0C0, 0x0FF, 0x100, 0x1A7, 0x400, 0x5A3, 0x800, 0xBFF]
 
 
+# smallest and largest m of each interval, in its lowest and highest octave
 def interval_ends(ceiling):
-    """Smallest and largest m of each interval i, at the lowest and highest octave."""
     for i in range(64):
         octaves = [k for k in range(16)
                    if -(-(2 ** k * (64 + i)) // 64) <= 49152
@@ -144,7 +139,6 @@ def interval_ends(ceiling):
 
 
 def coefficients_for(m):
-    """Coefficients of magnitude m, on an axis and off it."""
     if m <= 32768:
         yield (-m, 0)
         yield (0, -m) if m == 32768 else (0, m)
@@ -194,8 +188,8 @@ SWEEP_CEILINGS = [1, 2, 3, 5, 9, 17, 33, 64, 100, 0x0FF, 0x100, 0x101, 0x1A7, 0x
                   0x3FF, 0x400, 0x5A3, 0x7FF, 0x800, 0x9C4, 0xBFF, 0xC00]
 
 
+# every m on the axes and three diagonals, then a coarse grid
 def sweep_coefficients():
-    """Every m on the axes and on three diagonals, then a coarse grid."""
     for a in range(1, 32769):
         yield a, 0
         yield a, a
@@ -272,7 +266,7 @@ class Multiply(unittest.TestCase):
     def test_merge_saturates(self):
         low = model.pack_lane(-131070, 131000)
         high = model.pack_lane(-131070, 100)
-        self.assertEqual(lane_value(model.merge(low, high)), (-131072, 131071))
+        self.assertEqual(model.unpack_lane(model.merge(low, high)), (-131072, 131071))
 
 
 class Segments(unittest.TestCase):
@@ -458,7 +452,6 @@ class BandFrames(LoadedBand):
 class BandCommit(LoadedBand):
 
     def frame_with_commit(self, commit_pair, ceiling=0x300):
-        """A frame with a commit issued alongside one pair, then a second frame."""
         bench = self.bench
         bench.access(1, model.BAND_CEILING, ceiling)
         start = bench.cycle
@@ -615,12 +608,12 @@ class BandProfile(unittest.TestCase):
                 bin_index = 2 * pair + lane
                 ceiling = profile[bin_index * 48 // 1024]
                 self.assertEqual(
-                    lane_value(results[pair][1][lane]),
+                    model.unpack_lane(results[pair][1][lane]),
                     expected_lane(bins[bin_index], coefficients[bin_index], ceiling))
         pair = results[21][1]
-        self.assertEqual(lane_value(pair[0]),
+        self.assertEqual(model.unpack_lane(pair[0]),
                          expected_lane(bins[42], coefficients[42], profile[1]))
-        self.assertEqual(lane_value(pair[1]),
+        self.assertEqual(model.unpack_lane(pair[1]),
                          expected_lane(bins[43], coefficients[43], profile[2]))
         self.assertEqual(bench.access(0, model.BAND_CEILING_LIVE), 0x0F0)
 
@@ -656,7 +649,7 @@ class Top(unittest.TestCase):
                 for lane in range(2)]
 
     def drive(self, starts, pairs=model.PAIRS, extra=20):
-        """One frame per band, band b starting starts[b] cycles from now (None: no frame)."""
+        # band b starts starts[b] cycles from now, or sends nothing for None
         if isinstance(pairs, int):
             pairs = [pairs] * model.BANDS
         origin = len(self.log)

@@ -1,5 +1,6 @@
 module band_table (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        active_bank,
   input  logic        valid_e0,
@@ -101,6 +102,7 @@ module band_table (
 
   sram_256x64 u_bank0_lo (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_addr[0]),
@@ -110,6 +112,7 @@ module band_table (
 
   sram_256x64 u_bank0_hi (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_addr[1]),
@@ -119,6 +122,7 @@ module band_table (
 
   sram_256x64 u_bank1_lo (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[2]),
     .we    (ram_we[2]),
     .addr  (ram_addr[2]),
@@ -128,6 +132,7 @@ module band_table (
 
   sram_256x64 u_bank1_hi (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[3]),
     .we    (ram_we[3]),
     .addr  (ram_addr[3]),

@@ -23,6 +23,7 @@ module demb (
 
   logic [3:0] band_rst_n;
   logic core_reset_n;
+  logic core_early_n;
   logic cfg_reset_n;
   logic [287:0] band_data;
   logic [3:0] band_valid;
@@ -52,6 +53,7 @@ module demb (
     .test_mode    (test_mode),
     .band_rst_n   (band_rst_n),
     .core_reset_n (core_reset_n),
+    .core_early_n (core_early_n),
     .cfg_reset_n  (cfg_reset_n)
   );
 
@@ -180,6 +182,8 @@ module demb (
   demb_regs u_regs (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
+    .early_rst_n  (core_early_n),
+    .cfg_reset_n  (cfg_reset_n),
     .request      (request),
     .held_we      (held_we),
     .held_addr    (held_addr),

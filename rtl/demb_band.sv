@@ -112,6 +112,7 @@ module demb_band (
   // coefficient table
   band_table u_table (
     .clk          (clk_gated),
+    .scan_en      (scan_en),
     .reset_n      (reset_root_n),
     .active_bank  (active_bank),
     .valid_e0     (valid_e0),

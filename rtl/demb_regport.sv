@@ -20,6 +20,7 @@ module demb_regport (
   logic ready_seen;
   logic launch;
   logic answer;
+  logic confirmed;
   logic release_ack;
 
   sync_2ff u_done_sync (
@@ -36,7 +37,7 @@ module demb_regport (
 
   // a transfer starts only once the core has dropped done from the last one
   assign launch = reg_req & ~request & ~reg_ack & ~done_seen & ready_seen;
-  assign answer = request & ready_seen & done_seen;
+  assign answer = confirmed & ready_seen & done_seen;
   assign release_ack = reg_ack & ~reg_req;
 
   // handshake
@@ -62,6 +63,15 @@ module demb_regport (
         reg_rdata <= '0;
       end
     end
+  end
+
+  // done is taken only after two samples with the core out of reset, so a
+  // core reset that began just before done was seen can still hold it off
+  always_ff @(posedge clk_cfg) begin
+    if (!rst_n)
+      confirmed <= 1'b0;
+    else
+      confirmed <= request & ~answer & ready_seen & done_seen;
   end
 
   // held transfer

@@ -1,6 +1,8 @@
 module demb_regs (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         early_rst_n,
+  input  logic         cfg_reset_n,
   input  logic         request,
   input  logic         held_we,
   input  logic [15:0]  held_addr,
@@ -28,6 +30,13 @@ module demb_regs (
   localparam logic [11:0] BAND_COMMIT = 12'h00F;
 
   logic request_seen;
+  logic request_before;
+  logic cfg_alive;
+  logic stale_done;
+  logic replay;
+  logic replaying;
+  logic replay_start;
+  logic finish;
   logic start;
   logic captured;
   logic waiting;
@@ -50,25 +59,65 @@ module demb_regs (
     .q   (request_seen)
   );
 
+  sync_2ff u_cfg_reset_sync (
+    .clk (clk_core),
+    .d   (cfg_reset_n),
+    .q   (cfg_alive)
+  );
+
+  // replay after a core reset
+  // the clk_cfg side sees done a few cycles late, so it can acknowledge an
+  // access after a core reset has begun and cleared the access's effect. A
+  // request that falls between the start of the reset and the next access
+  // is therefore performed again from the held access once the core is out
+  // of reset. The replay flag has to outlive the core reset, so the clk_cfg
+  // reset clears it instead, which also covers power-up.
+  always_ff @(posedge clk_core)
+    request_before <= request_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!early_rst_n | !rst_n)
+      stale_done <= 1'b1;
+    else if (start | replay_start)
+      stale_done <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!cfg_alive)
+      replay <= 1'b0;
+    else if (stale_done & request_before & ~request_seen)
+      replay <= 1'b1;
+    else if (replay_start)
+      replay <= 1'b0;
+  end
+
+  // out of reset
+  // drops as soon as the reset leaves the synchronizer, three edges ahead of
+  // the rest of the core, to give the clk_cfg side a head start
+  always_ff @(posedge clk_core)
+    core_ready <= early_rst_n & rst_n;
+
   // handshake
   // a request still high after a core reset is performed again, because the
   // reset has cleared done and whatever the first access changed
-  assign start = request_seen & ~done & ~captured & ~waiting;
+  assign replay_start = rst_n & replay & ~captured & ~waiting;
+  assign start = rst_n & request_seen & ~done & ~captured & ~waiting & ~replay;
   assign band_answer = waiting & (|cfg_ack);
   assign top_finish = captured & ~(|band_request);
+  assign finish = top_finish | band_answer;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      core_ready <= 1'b0;
       captured <= 1'b0;
       waiting <= 1'b0;
+      replaying <= 1'b0;
       done <= 1'b0;
       cfg_req <= '0;
     end else begin
-      core_ready <= 1'b1;
-      captured <= start;
+      captured <= start | replay_start;
       waiting <= (waiting & ~band_answer) | (captured & (|band_request));
-      done <= request_seen & (done | top_finish | band_answer);
+      replaying <= (replaying & ~finish) | replay_start;
+      done <= request_seen & (done | (finish & ~replaying));
       cfg_req <= captured ? band_request : 4'b0000;
     end
   end

@@ -6,6 +6,7 @@ module demb_rst (
   input  logic       test_mode,
   output logic [3:0] band_rst_n,
   output logic       core_reset_n,
+  output logic       core_early_n,
   output logic       cfg_reset_n
 );
 
@@ -29,6 +30,7 @@ module demb_rst (
   );
 
   assign core_source = test_mode ? core_rst_n : core_synced;
+  assign core_early_n = core_source;
   assign cfg_reset_n = test_mode ? cfg_rst_n : cfg_synced;
 
   // band reset registers

@@ -28,8 +28,7 @@ module demb_stitch (
   logic [2:0] collide;
   logic misalign;
 
-  // band out_sof is only taken with out_valid
-  assign frame_start = band_valid & band_sof;
+  assign frame_start = band_sof;
 
   // root gate
   // out_sof is included because pair 0 of an upper band leaves with its
@@ -154,9 +153,11 @@ module demb_stitch (
     end
   end
 
+  // lanes are cleared in reset too, because a band's last pair can still
+  // arrive on the edge at which the reset takes hold
   always_ff @(posedge stitch_clk) begin
     for (int b = 0; b < 4; b++)
-      out_data[72 * b +: 72] <= lane_valid[b] ? lane_data[b] : 72'd0;
+      out_data[72 * b +: 72] <= (rst_n & lane_valid[b]) ? lane_data[b] : 72'd0;
   end
 
   // status

@@ -1,5 +1,6 @@
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,11 +10,10 @@ module sram_256x64 (
 
   logic ram_clk;
 
-  // no scan flop sits behind this gate, so its test enable is tied low
   clock_gate u_gate (
     .clk         (clk),
     .enable      (ce),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );
 

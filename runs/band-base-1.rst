@@ -39,8 +39,8 @@ The worst paths, by start and end point::
 
 The count of loaded coefficients was updated through 20 levels of logic
 from the write index, and the E9 products and the limiter's E7 products
-each took a full 16 x 16 multiply in one stage. These were passed to the
-RTL, which was repipelined before the next run (band-base-2).
+each took a full 16 x 16 multiply in one stage. The RTL was repipelined
+before the next run (band-base-2).
 
 Timing-driven global placement added 1,099 buffers (13.7% of the scan
 netlist's area), against the 10% that the outline allowed for, so the

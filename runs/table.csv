@@ -29,3 +29,25 @@ band-base-6,band,base,place_dp_before_repair,-36.4,-72.1,1.3,,,3985.3,44.5
 band-base-6,band,base,place_dp,-0.1,-0.1,1.4,,,3985.3,44.5
 demb-base-6,demb,base,synth,,,,,,592.3,
 demb-base-6,demb,base,floorplan,,,,,,837.8,3.9
+band-base-7,band,base,floorplan,,,,,,3912.3,43.7
+band-base-7,band,base,place_gp,-22.0,-29.4,1.3,0.10,,3979.4,44.5
+band-base-7,band,base,place_dp_before_repair,-22.3,-30.5,1.3,,,3984.0,44.5
+band-base-7,band,base,place_dp,-1.1,-1.1,1.4,,,3984.0,44.5
+band-base-8,band,base,synth,,,,,,3623.8,
+band-base-8,band,base,floorplan,,,,,,3908.2,43.7
+band-base-8,band,base,place_gp,-23.4,-31.8,1.3,0.10,,3978.2,44.4
+band-base-8,band,base,place_dp_before_repair,-23.7,-32.8,1.3,,,3981.4,44.5
+band-base-8,band,base,place_dp,0.0,0.0,1.4,,,3981.4,44.5
+band-base-9,band,base,floorplan,,,,,,3907.1,43.7
+band-base-9,band,base,place_gp,-24.9,-36.6,1.2,0.10,,3977.0,44.4
+band-base-9,band,base,place_dp_before_repair,-25.3,-38.3,1.2,,,3981.0,44.5
+band-base-9,band,base,place_dp,0.0,0.0,1.3,,,3981.0,44.5
+demb-base-9,demb,base,synth,,,,,,601.7,
+demb-base-9,demb,base,floorplan,,,,,,848.7,3.8
+demb-base-10,demb,base,synth,,,,,,601.9,
+band-base-10,band,base,synth,,,,,,3625.8,
+band-base-10,band,base,floorplan,,,,,,3909.1,43.7
+band-base-10,band,base,place_gp,-11.3,-34.0,1.4,0.10,,3968.5,44.3
+band-base-10,band,base,place_dp_before_repair,-11.6,-35.4,1.4,,,3974.0,44.4
+band-base-10,band,base,place_dp,0.0,0.0,1.4,,,3974.0,44.4
+demb-base-10,demb,base,floorplan,,,,,,848.9,3.8

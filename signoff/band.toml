@@ -19,6 +19,39 @@ sdc = ["constraints/band_func.sdc"]
 name = "shift"
 sdc = ["constraints/band_shift.sdc"]
 
+# port budgets, derived from the top's in the budget notes
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [-0.01, 0.47]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.01, 0.36]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "core_rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]

@@ -19,6 +19,17 @@ sdc = ["constraints/demb_func.sdc"]
 name = "shift"
 sdc = ["constraints/demb_shift.sdc"]
 
+# scan ports carry data only in shift; in func they keep the east edge's budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
 [[macro]]
 name = "fakeram_32x46"
 model = ["rtl/sim/fakeram_32x46.v"]

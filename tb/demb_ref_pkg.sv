@@ -90,14 +90,14 @@ package demb_ref_pkg;
     int loaded [4];
     bit active [4];
     bit pending [4];
-    logic [11:0] ceil_pend [4];
-    logic [11:0] ceil_live [4];
-    logic [11:0] prof_pend [4][64];
-    logic [11:0] prof_live [4][64];
+    logic [11:0] ceiling_pending [4];
+    logic [11:0] ceiling_live [4];
+    logic [11:0] profile_pending [4][64];
+    logic [11:0] profile_live [4][64];
     bit stage_valid [4];
     int stage_index [4];
     logic [31:0] stage_value [4];
-    logic [4:0] bstat [4];
+    logic [4:0] band_status [4];
     bit open [4];
     int pair [4];
     int gap [4];
@@ -116,16 +116,16 @@ package demb_ref_pkg;
     logic [31:0] scratch;
     int scratch_mode;
 
-    logic [287:0] exp_data [RING];
-    logic [3:0] exp_valid [RING];
-    logic [3:0] exp_sof [RING];
-    int exp_pair [RING][4];
+    logic [287:0] expected_data [RING];
+    logic [3:0] expected_valid [RING];
+    logic [3:0] expected_sof [RING];
+    int expected_pair [RING][4];
 
     int next_id;
     int fork_id;
     int fork_epoch;
     int epoch;
-    logic [31:0] read_vals [$];
+    logic [31:0] read_values [$];
     bit read_any;
     string error;
 
@@ -171,16 +171,16 @@ package demb_ref_pkg;
         flag_sum[b] = 0;
         active[b] = 0;
         pending[b] = 0;
-        ceil_pend[b] = 12'hFFF;
-        ceil_live[b] = 12'hFFF;
+        ceiling_pending[b] = 12'hFFF;
+        ceiling_live[b] = 12'hFFF;
         for (int j = 0; j < 64; j++) begin
-          prof_pend[b][j] = 12'hFFF;
-          prof_live[b][j] = 12'hFFF;
+          profile_pending[b][j] = 12'hFFF;
+          profile_live[b][j] = 12'hFFF;
         end
         stage_valid[b] = 0;
         stage_index[b] = 0;
         stage_value[b] = '0;
-        bstat[b] = '0;
+        band_status[b] = '0;
         open[b] = 0;
         pair[b] = 0;
         gap[b] = 0;
@@ -194,15 +194,15 @@ package demb_ref_pkg;
       status = '0;
       for (int r = 0; r < RING; r++) begin
         status_event[r] = '0;
-        exp_data[r] = '0;
-        exp_valid[r] = '0;
-        exp_sof[r] = '0;
+        expected_data[r] = '0;
+        expected_valid[r] = '0;
+        expected_sof[r] = '0;
         for (int b = 0; b < 4; b++)
-          exp_pair[r][b] = -1;
+          expected_pair[r][b] = -1;
       end
       if (scratch_mode == 0)
         scratch_mode = 2;
-      read_vals.delete();
+      read_values.delete();
       read_any = 0;
       fork_id = -1;
       epoch++;
@@ -210,15 +210,15 @@ package demb_ref_pkg;
 
     // registers
 
-    function void set_bstat(int b, int bit_index);
-      bstat[b][bit_index] = 1'b1;
+    function void set_status(int b, int bit_index);
+      band_status[b][bit_index] = 1'b1;
       epoch++;
     endfunction
 
     function void apply_commit(int b);
-      ceil_live[b] = ceil_pend[b];
+      ceiling_live[b] = ceiling_pending[b];
       for (int j = 0; j < 64; j++)
-        prof_live[b][j] = prof_pend[b][j];
+        profile_live[b][j] = profile_pending[b][j];
       if (loaded[b] == 512) begin
         active[b] = !active[b];
         for (int w = 0; w < 512; w++)
@@ -226,7 +226,7 @@ package demb_ref_pkg;
         loaded[b] = 0;
         flag_sum[b] = 0;
       end else begin
-        bstat[b][4] = 1'b1;
+        band_status[b][4] = 1'b1;
       end
       pending[b] = 0;
       epoch++;
@@ -242,7 +242,7 @@ package demb_ref_pkg;
         return;
       end
       if (!stage_valid[b] || stage_index[b] != k - 1) begin
-        set_bstat(b, 2);
+        set_status(b, 2);
         return;
       end
       w = k / 2;
@@ -264,24 +264,24 @@ package demb_ref_pkg;
 
     function void write_band(int b, int a, logic [31:0] d);
       if (a == 12'h000) begin
-        bstat[b] = bstat[b] & ~d[4:0];
+        band_status[b] = band_status[b] & ~d[4:0];
       end else if (a == 12'h001) begin
         if (pending[b]) begin
-          set_bstat(b, 3);
+          set_status(b, 3);
         end else begin
-          ceil_pend[b] = d[11:0];
+          ceiling_pending[b] = d[11:0];
           if (profile)
             for (int j = 0; j < segments; j++)
-              prof_pend[b][j] = d[11:0];
+              profile_pending[b][j] = d[11:0];
         end
       end else if (profile && a >= 12'h100 && a < 12'h100 + segments) begin
         if (pending[b])
-          set_bstat(b, 3);
+          set_status(b, 3);
         else
-          prof_pend[b][a - 12'h100] = d[11:0];
+          profile_pending[b][a - 12'h100] = d[11:0];
       end else if (a >= 12'h400 && a < 12'h800) begin
         if (pending[b])
-          set_bstat(b, 3);
+          set_status(b, 3);
         else
           write_coef(b, a - 12'h400, d);
       end
@@ -308,9 +308,8 @@ package demb_ref_pkg;
       end
     endfunction
 
-    // Returns the values that a read may give in this cycle. A value of
-    // any is returned for the few addresses whose read data the
-    // interface leaves open.
+    // The values a read may return in this cycle. The any flag marks the
+    // few addresses whose read data the interface leaves open.
     function void read(logic [15:0] addr, output logic [31:0] value, output logic [31:0] other, output bit two, output bit any);
       int b, a;
       value = '0;
@@ -335,17 +334,17 @@ package demb_ref_pkg;
         b = int'(addr[15:12]) - 1;
         a = int'(addr[11:0]);
         if (a == 12'h000)
-          value = {21'b0, open[b], active[b], pending[b], 3'b0, bstat[b]};
+          value = {21'b0, open[b], active[b], pending[b], 3'b0, band_status[b]};
         else if (a == 12'h001)
-          value = {20'b0, ceil_pend[b]};
+          value = {20'b0, ceiling_pending[b]};
         else if (a == 12'h002)
-          value = {20'b0, ceil_live[b]};
+          value = {20'b0, ceiling_live[b]};
         else if (a == 12'h003)
           value = 32'(loaded[b]);
         else if (a == 12'h00F)
           any = 1;
         else if (profile && a >= 12'h100 && a < 12'h100 + segments)
-          value = {20'b0, prof_pend[b][a - 12'h100]};
+          value = {20'b0, profile_pending[b][a - 12'h100]};
       end
     endfunction
 
@@ -356,14 +355,14 @@ package demb_ref_pkg;
       if (any)
         read_any = 1;
       if (!holds(value))
-        read_vals.push_back(value);
+        read_values.push_back(value);
       if (two && !holds(other))
-        read_vals.push_back(other);
+        read_values.push_back(other);
     endfunction
 
     function bit holds(logic [31:0] value);
-      foreach (read_vals[i])
-        if (read_vals[i] === value)
+      foreach (read_values[i])
+        if (read_values[i] === value)
           return 1;
       return 0;
     endfunction
@@ -377,7 +376,7 @@ package demb_ref_pkg;
       word = bank[b][active[b]][p];
       coef = lane ? word[63:32] : word[31:0];
       n = 2 * p + lane;
-      ceiling = profile ? int'(prof_live[b][n * segments / 1024]) : int'(ceil_live[b]);
+      ceiling = profile ? int'(profile_live[b][n * segments / 1024]) : int'(ceiling_live[b]);
       if (!known[b][active[b]][p]) begin
         if (bin != 0 && error == "")
           error = $sformatf("band %0d pair %0d uses table word %0d of bank %0d, which the bench never wrote", b, p, p, active[b]);
@@ -396,12 +395,12 @@ package demb_ref_pkg;
       slot = int'(t % RING);
       status = status | status_event[int'((t + RING - STATUS_DELAY) % RING)];
       status_event[slot] = '0;
-      exp_data[slot] = '0;
-      exp_valid[slot] = '0;
-      exp_sof[slot] = '0;
+      expected_data[slot] = '0;
+      expected_valid[slot] = '0;
+      expected_sof[slot] = '0;
       began_bits = '0;
       for (int b = 0; b < 4; b++)
-        exp_pair[slot][b] = -1;
+        expected_pair[slot][b] = -1;
 
       for (int b = 0; b < 4; b++) begin
         got[b] = 0;
@@ -414,7 +413,7 @@ package demb_ref_pkg;
         if (accept && valid[b]) begin
           if (sof[b]) begin
             if (open[b])
-              set_bstat(b, 0);
+              set_status(b, 0);
             if (pending[b])
               apply_commit(b);
             open[b] = 1;
@@ -440,7 +439,7 @@ package demb_ref_pkg;
               pair[b] = p[b] + 1;
             end
           end else begin
-            set_bstat(b, 1);
+            set_status(b, 1);
             if (quiet[b] < 3)
               quiet[b]++;
           end
@@ -451,7 +450,7 @@ package demb_ref_pkg;
               open[b] = 0;
               pair[b] = 0;
               gap[b] = 0;
-              set_bstat(b, 0);
+              set_status(b, 0);
             end
           end
           if (quiet[b] < 3)
@@ -491,11 +490,11 @@ package demb_ref_pkg;
 
       for (int b = 0; b < 4; b++)
         if (got[b]) begin
-          exp_pair[slot][b] = p[b];
-          exp_sof[slot][b] = (p[b] == 0);
+          expected_pair[slot][b] = p[b];
+          expected_sof[slot][b] = (p[b] == 0);
           if (b == 0 || p[b] >= 32) begin
-            exp_valid[slot][b] = 1'b1;
-            exp_data[slot][72 * b +: 72] = {lane[b][1], lane[b][0]};
+            expected_valid[slot][b] = 1'b1;
+            expected_data[slot][72 * b +: 72] = {lane[b][1], lane[b][0]};
           end
         end
     endfunction
@@ -503,7 +502,7 @@ package demb_ref_pkg;
     function bit agrees(longint t, logic [287:0] data, logic [3:0] valid, logic [3:0] sof);
       int slot;
       slot = int'((t - LATENCY) % RING);
-      return data === exp_data[slot] && valid === exp_valid[slot] && sof === exp_sof[slot];
+      return data === expected_data[slot] && valid === expected_valid[slot] && sof === expected_sof[slot];
     endfunction
 
     function longint unsigned signature();
@@ -511,15 +510,15 @@ package demb_ref_pkg;
       h = mix64(64'(next_id));
       for (int b = 0; b < 4; b++) begin
         h = mix64(h ^ {32'(loaded[b]), 20'(active[b]), 12'(pending[b])});
-        h = mix64(h ^ {ceil_pend[b], ceil_live[b], 8'(stage_valid[b]), 32'(stage_index[b])});
-        h = mix64(h ^ {stage_value[b], 27'(bstat[b]), 5'(open[b])});
+        h = mix64(h ^ {ceiling_pending[b], ceiling_live[b], 8'(stage_valid[b]), 32'(stage_index[b])});
+        h = mix64(h ^ {stage_value[b], 27'(band_status[b]), 5'(open[b])});
         h = mix64(h ^ {16'(pair[b]), 16'(gap[b]), 16'(quiet[b]), 16'(frames[b])});
         h = mix64(h ^ 64'(start[b]));
         h = mix64(h ^ table_sum[b]);
         h = mix64(h ^ flag_sum[b]);
         if (profile)
           for (int j = 0; j < segments; j++)
-            h = mix64(h ^ {40'(j), prof_pend[b][j], prof_live[b][j]});
+            h = mix64(h ^ {40'(j), profile_pending[b][j], profile_live[b][j]});
       end
       for (int k = 0; k < 3; k++)
         for (int j = 0; j < 32; j++) begin
@@ -528,13 +527,13 @@ package demb_ref_pkg;
         end
       h = mix64(h ^ {scratch, 28'(scratch_mode), status});
       for (int r = 0; r < RING; r++) begin
-        h = mix64(h ^ {52'(status_event[r]), exp_valid[r], exp_sof[r], 4'(r)});
+        h = mix64(h ^ {52'(status_event[r]), expected_valid[r], expected_sof[r], 4'(r)});
         for (int w = 0; w < 5; w++)
-          h = mix64(h ^ 64'(exp_data[r] >> (64 * w)));
+          h = mix64(h ^ 64'(expected_data[r] >> (64 * w)));
       end
       h = mix64(h ^ 64'(read_any));
-      foreach (read_vals[i])
-        h = mix64(h ^ 64'(read_vals[i]));
+      foreach (read_values[i])
+        h = mix64(h ^ 64'(read_values[i]));
       return h;
     endfunction
 

@@ -20,29 +20,25 @@ package demb_stim_pkg;
     logic rise;
   } cycle_t;
 
-  class demb_gen;
+  class demb_stimulus;
 
     longint unsigned state;
-    bit junk;
+    bit noise;
     cycle_t plan [$];
 
-    int limit_exponents [4][8] = '{
-      '{5, 6, 7, 8, 9, 10, 11, 12},
-      '{3, 4, 5, 6, 7, 8, 9, 10},
-      '{11, 12, 13, 14, 15, 15, 14, 13},
-      '{3, 9, 11, 13, 15, 14, 5, 8}
-    };
+    int limit_exponents [16] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 13, 14, 15};
 
+    // ceilings whose threshold 16 C the limiter table straddles
     logic [11:0] edge_ceilings [19] = '{
-      12'h0A7, 12'h100, 12'h7FF, 12'h555, 12'h0C3, 12'h6DB, 12'h5A5, 12'h3FF, 12'hBFF, 12'h7FD,
-      12'h010, 12'h001, 12'h002, 12'h020, 12'h040, 12'h200, 12'h400, 12'h800, 12'h0FF
+      12'h001, 12'h002, 12'h003, 12'h007, 12'h010, 12'h01F, 12'h040, 12'h0A7, 12'h0C3, 12'h100,
+      12'h3FF, 12'h555, 12'h6DB, 12'h7FF, 12'hBFF, 12'h7FD, 12'h020, 12'h200, 12'h800
     };
 
     function new(int seed, string name);
       state = mix64(64'(seed) ^ 64'h5DEECE66D);
       for (int i = 0; i < name.len(); i++)
         state = mix64(state ^ 64'(name[i]));
-      junk = 0;
+      noise = 0;
     endfunction
 
     // a generator of its own, so runs repeat whatever the simulator seeds
@@ -58,10 +54,11 @@ package demb_stim_pkg;
       return int'((rand64() >> 33) % longint'(n));
     endfunction
 
+    // with noise set, in_sof and in_data toggle on cycles without in_valid
     function cycle_t idle_cycle();
       cycle_t c;
       c = '0;
-      if (junk) begin
+      if (noise) begin
         c.sof = 4'(rand64());
         c.data = {rand64(), rand64(), rand64(), rand64()};
       end
@@ -157,6 +154,7 @@ package demb_stim_pkg;
       return rand_below(2) ? {im, re} : {re, im};
     endfunction
 
+    // full-scale parts, single LSBs, then estimates of 16 C and 16 C + 1
     function logic [31:0] limit_special(int index);
       case (index)
         1: return {16'h8000, 16'h8000};
@@ -178,20 +176,21 @@ package demb_stim_pkg;
       endcase
     endfunction
 
-    // the bottom and the top of each reciprocal interval, over the exponents of this band
+    // Every band holds one end of each reciprocal interval at every
+    // exponent, and the neighbouring band the other end. Ends above the
+    // largest estimate (49152) carry the special cases instead.
     function logic [31:0] limit_coef(int b, int k);
-      int group, offset, i, e, m_low, m_high, m;
-      group = k / 128;
-      offset = k % 128;
-      i = offset / 2;
-      e = limit_exponents[b][group];
-      m_low = (((64 + i) << e) + 63) >> 6;
-      m_high = ((((65 + i) << e) + 63) >> 6) - 1;
-      if (m_high < m_low)
-        m_high = m_low;
-      m = (offset % 2) ? m_high : m_low;
+      int group, i, e, top, bottom, m;
+      group = k / 64;
+      i = k % 64;
+      e = limit_exponents[group];
+      top = (group < 13) ? (b + group) % 2 : 1 - (b + group - 3) % 2;
+      bottom = (((64 + i) << e) + 63) >> 6;
+      m = top ? ((((65 + i) << e) + 63) >> 6) - 1 : bottom;
+      if (m < bottom)
+        m = bottom;
       if (m > 49152)
-        return limit_special(offset - 64);
+        return limit_special(top ? i : i - 32);
       return coef_for_estimate(m);
     endfunction
 

@@ -98,7 +98,6 @@ module demb_tb;
   // failure
 
   longint step = 0;
-
   bit failed = 0;
 
   function automatic void fail(string msg);
@@ -113,12 +112,17 @@ module demb_tb;
   initial begin
     real limit_ns;
     if (!$value$plusargs("watchdog_ns=%f", limit_ns))
-      limit_ns = 8.0e6;
+      limit_ns = 2.0e6;
     #(limit_ns);
     fail("watchdog expired");
   end
 
   // reference states and register transfers
+
+  // The core domain performs a register transfer in some clk_core cycle
+  // between reg_req and reg_ack. The bench keeps one reference state for
+  // each outcome still possible and drops those that the outputs or the
+  // read data contradict.
 
   typedef struct {
     bit we;
@@ -127,47 +131,47 @@ module demb_tb;
     bit must;
     logic [15:0] addr;
     logic [31:0] data;
-  } xfer_t;
+  } transfer_t;
 
   demb_ref states [$];
-  int states_peak = 1;
-  xfer_t xfers [$];
-  int acked_upto = 0;
+  int most_states = 1;
+  transfer_t transfers [$];
+  int acknowledged = 0;
 
   function automatic void dedupe();
     demb_ref keep [$];
     bit seen [longint unsigned];
-    longint unsigned sig;
+    longint unsigned key;
     foreach (states[i]) begin
-      sig = states[i].signature();
-      if (!seen.exists(sig)) begin
-        seen[sig] = 1;
+      key = states[i].signature();
+      if (!seen.exists(key)) begin
+        seen[key] = 1;
         keep.push_back(states[i]);
       end
     end
     states = keep;
-    if (states.size() > states_peak)
-      states_peak = states.size();
+    if (states.size() > most_states)
+      most_states = states.size();
     if (states.size() > MAX_STATES)
       fail($sformatf("%0d reference states are open at once", states.size()));
   endfunction
 
-  function automatic int open_xfer(bit we, logic [15:0] addr, logic [31:0] data, bit raw);
-    xfer_t x;
+  function automatic int open_transfer(bit we, logic [15:0] addr, logic [31:0] data, bit raw);
+    transfer_t x;
     x.we = we;
     x.raw = raw;
     x.open = 1;
     x.must = 1;
     x.addr = addr;
     x.data = data;
-    xfers.push_back(x);
-    return xfers.size() - 1;
+    transfers.push_back(x);
+    return transfers.size() - 1;
   endfunction
 
   // A transfer that a cfg reset cut off may be performed once or never.
   function automatic void make_optional(int id);
     int count;
-    xfers[id].must = 0;
+    transfers[id].must = 0;
     count = states.size();
     for (int i = 0; i < count; i++)
       if (states[i].next_id == id && states[i].fork_id == id) begin
@@ -182,16 +186,16 @@ module demb_tb;
     for (int i = 0; i < states.size(); i++) begin
       demb_ref s = states[i];
       int id = s.next_id;
-      if (id >= xfers.size() || !xfers[id].open)
+      if (id >= transfers.size() || !transfers[id].open)
         continue;
-      if (!xfers[id].we) begin
-        if (!xfers[id].raw)
-          s.collect(xfers[id].addr);
+      if (!transfers[id].we) begin
+        if (!transfers[id].raw)
+          s.collect(transfers[id].addr);
         continue;
       end
       if (s.fork_id == id && s.fork_epoch == s.epoch)
         continue;
-      if (s.fork_id != id && !xfers[id].must) begin
+      if (s.fork_id != id && !transfers[id].must) begin
         demb_ref skip = s.copy();
         skip.next_id = id + 1;
         skip.fork_id = -1;
@@ -201,7 +205,7 @@ module demb_tb;
       s.fork_epoch = s.epoch;
       begin
         demb_ref done = s.copy();
-        done.write(xfers[id].addr, xfers[id].data);
+        done.write(transfers[id].addr, transfers[id].data);
         done.next_id = id + 1;
         done.fork_id = -1;
         states.push_back(done);
@@ -209,13 +213,13 @@ module demb_tb;
     end
   endfunction
 
-  function automatic void close_xfer(int id, logic [31:0] rdata);
+  function automatic void close_transfer(int id, logic [31:0] rdata);
     demb_ref keep [$];
     string seen_values;
-    for (int i = acked_upto; i <= id; i++)
-      xfers[i].open = 0;
-    acked_upto = id + 1;
-    if (xfers[id].raw) begin
+    for (int i = acknowledged; i <= id; i++)
+      transfers[i].open = 0;
+    acknowledged = id + 1;
+    if (transfers[id].raw) begin
       foreach (states[i]) begin
         states[i].next_id = id + 1;
         states[i].revision = rdata;
@@ -226,36 +230,37 @@ module demb_tb;
     end
     foreach (states[i]) begin
       demb_ref s = states[i];
-      if (xfers[id].we) begin
+      if (transfers[id].we) begin
         if (s.next_id > id)
           keep.push_back(s);
       end else if (s.next_id == id && (s.read_any || s.holds(rdata))) begin
         s.next_id = id + 1;
-        s.read_vals.delete();
+        s.read_values.delete();
         s.read_any = 0;
         s.fork_id = -1;
         keep.push_back(s);
       end
     end
     if (keep.size() == 0) begin
-      if (xfers[id].we)
-        fail($sformatf("write of 0x%08h to 0x%04h was acknowledged but never took effect", xfers[id].data, xfers[id].addr));
+      if (transfers[id].we)
+        fail($sformatf("write of 0x%08h to 0x%04h was acknowledged but never took effect", transfers[id].data, transfers[id].addr));
       seen_values = "";
       foreach (states[i])
-        foreach (states[i].read_vals[k])
-          seen_values = {seen_values, $sformatf(" 0x%08h", states[i].read_vals[k])};
-      fail($sformatf("read of 0x%04h returned 0x%08h, expected one of:%s", xfers[id].addr, rdata, seen_values));
+        foreach (states[i].read_values[k])
+          seen_values = {seen_values, $sformatf(" 0x%08h", states[i].read_values[k])};
+      fail($sformatf("read of 0x%04h returned 0x%08h, expected one of:%s", transfers[id].addr, rdata, seen_values));
     end
     states = keep;
     if (states.size() > 1)
       dedupe();
   endfunction
 
+  // a transfer in flight across a core reset is performed again after it
   function automatic void model_reset();
     foreach (states[i]) begin
       states[i].core_reset();
-      if (states[i].next_id > acked_upto)
-        states[i].next_id = acked_upto;
+      if (states[i].next_id > acknowledged)
+        states[i].next_id = acknowledged;
     end
     if (states.size() > 1)
       dedupe();
@@ -263,7 +268,7 @@ module demb_tb;
 
   // stimulus
 
-  demb_gen gen;
+  demb_stimulus stimulus;
   cycle_t stim [$];
   longint stim_tail = 0;
   longint accept_from = NEVER;
@@ -277,10 +282,10 @@ module demb_tb;
     if (stim.size() == 0)
       stim_tail = step;
     base = stim_tail + 1;
-    foreach (gen.plan[i])
-      stim.push_back(gen.plan[i]);
-    stim_tail += gen.plan.size();
-    gen.plan.delete();
+    foreach (stimulus.plan[i])
+      stim.push_back(stimulus.plan[i]);
+    stim_tail += stimulus.plan.size();
+    stimulus.plan.delete();
     return base;
   endfunction
 
@@ -344,17 +349,17 @@ module demb_tb;
     logic [35:0] want, seen;
     slot = int'((step - LATENCY) % RING);
     for (int b = 0; b < 4; b++) begin
-      if (out_valid[b] !== s.exp_valid[slot][b])
-        fail($sformatf("band %0d pair %0d: out_valid %b, expected %b", b, s.exp_pair[slot][b], out_valid[b], s.exp_valid[slot][b]));
-      if (out_sof[b] !== s.exp_sof[slot][b])
-        fail($sformatf("band %0d pair %0d: out_sof %b, expected %b", b, s.exp_pair[slot][b], out_sof[b], s.exp_sof[slot][b]));
+      if (out_valid[b] !== s.expected_valid[slot][b])
+        fail($sformatf("band %0d pair %0d: out_valid %b, expected %b", b, s.expected_pair[slot][b], out_valid[b], s.expected_valid[slot][b]));
+      if (out_sof[b] !== s.expected_sof[slot][b])
+        fail($sformatf("band %0d pair %0d: out_sof %b, expected %b", b, s.expected_pair[slot][b], out_sof[b], s.expected_sof[slot][b]));
     end
     for (int l = 0; l < 8; l++) begin
-      want = s.exp_data[slot][36 * l +: 36];
+      want = s.expected_data[slot][36 * l +: 36];
       seen = out_data[36 * l +: 36];
       if (seen !== want)
         fail($sformatf("lane %0d (band %0d pair %0d): out_data re %0d im %0d, expected re %0d im %0d",
-                       l, l / 2, s.exp_pair[slot][l / 2], $signed(seen[17:0]), $signed(seen[35:18]),
+                       l, l / 2, s.expected_pair[slot][l / 2], $signed(seen[17:0]), $signed(seen[35:18]),
                        $signed(want[17:0]), $signed(want[35:18])));
     end
     fail("output mismatch");
@@ -397,19 +402,26 @@ module demb_tb;
     end
     if (states.size() > 2)
       dedupe();
-    else if (states.size() > states_peak)
-      states_peak = states.size();
+    else if (states.size() > most_states)
+      most_states = states.size();
   endfunction
 
+  // Inputs are driven and outputs sampled at the falling edge of clk_core.
+  // The idle cycle is assigned first and then replaced, because Verilator
+  // folds an if-else on a wide value into one expression that pops in
+  // either case.
   initial begin : core_loop
     cycle_t c;
     forever begin
       @(negedge clk_core);
       step++;
       observe();
-      c = gen.idle_cycle();
+      c = stimulus.idle_cycle();
       if (stim.size() != 0)
         c = stim.pop_front();
+
+      // While the reset is entering, pairs already in the pipeline may
+      // still leave, so only the zero rule for invalid lanes holds.
       if (c.fall) begin
         core_rst_n = 1'b0;
         fall_step = step;
@@ -417,12 +429,15 @@ module demb_tb;
         mask_until = step + 16;
         model_reset();
       end
+
+      // the pair on in_data at the sixth rising edge is the first accepted
       if (c.rise) begin
         core_rst_n = 1'b1;
         accept_from = step + 5;
         if (check_from == NEVER)
           check_from = step;
       end
+
       in_valid = c.valid;
       in_sof = c.sof;
       in_data = c.data;
@@ -433,10 +448,11 @@ module demb_tb;
 
   // register port
 
-  localparam int CMD_XFER = 0;
+  localparam int CMD_TRANSFER = 0;
   localparam int CMD_AFTER = 1;
   localparam int CMD_CUT = 2;
   localparam int CMD_PULSE = 3;
+  localparam int CMD_REVISION = 4;
 
   typedef struct {
     int kind;
@@ -452,6 +468,7 @@ module demb_tb;
   int finished = 0;
   bit ack_expected = 0;
   longint last_ack_step = 0;
+  logic [31:0] last_rdata = '0;
   bit cfg_check = 0;
   bit ack_before = 0;
   bit profile = 0;
@@ -464,7 +481,8 @@ module demb_tb;
       if (reg_ack && !ack_expected)
         fail("reg_ack is high with no transfer in flight");
       if (reg_ack && !ack_before && step >= fall_step + 8 && step < accept_from)
-        fail("reg_ack rose while the core domain is in reset");
+        fail($sformatf("reg_ack rose %0d clk_core cycles after core_rst_n fell, with the core domain in reset",
+                       step - fall_step));
     end
     ack_before = reg_ack;
   end
@@ -482,11 +500,11 @@ module demb_tb;
   endfunction
 
   function automatic void wr(logic [15:0] addr, logic [31:0] data);
-    post(CMD_XFER, 1'b1, addr, data, 0);
+    post(CMD_TRANSFER, 1'b1, addr, data, 0);
   endfunction
 
   function automatic void rd(logic [15:0] addr);
-    post(CMD_XFER, 1'b0, addr, 32'h0, 0);
+    post(CMD_TRANSFER, 1'b0, addr, 32'h0, 0);
   endfunction
 
   // the next command starts at the first clk_cfg cycle after clk_core cycle at
@@ -499,17 +517,18 @@ module demb_tb;
       @(negedge clk_cfg);
   endtask
 
-  task automatic xfer(command_t c);
+  task automatic transfer(command_t c);
     int id;
     int cycles;
     logic [31:0] rdata;
-    id = open_xfer(c.we, c.addr, c.data, c.raw);
+    id = open_transfer(c.we, c.addr, c.data, c.raw);
     reg_we = c.we;
     reg_addr = c.addr;
     reg_wdata = c.data;
     reg_req = 1'b1;
     ack_expected = 1;
     cycles = 0;
+    // the bound holds once both domains are out of reset
     forever begin
       @(negedge clk_cfg);
       if (reg_ack)
@@ -520,17 +539,8 @@ module demb_tb;
     end
     rdata = reg_rdata;
     last_ack_step = step;
-    close_xfer(id, rdata);
-    if (c.raw) begin
-      profile = rdata[0];
-      segments = int'(rdata[15:8]);
-      if (rdata[31:16] != 0 || rdata[7:1] != 0)
-        fail($sformatf("REVISION reads 0x%08h, with reserved bits set", rdata));
-      if (!profile && segments != 0)
-        fail($sformatf("REVISION reads 0x%08h: base revision with SEGMENTS %0d", rdata, segments));
-      if (profile && (segments < 16 || segments > 48))
-        fail($sformatf("REVISION reads 0x%08h: SEGMENTS %0d is outside 16 to 48", rdata, segments));
-    end
+    last_rdata = rdata;
+    close_transfer(id, rdata);
     reg_req = 1'b0;
     cycles = 0;
     forever begin
@@ -548,7 +558,7 @@ module demb_tb;
   // starts in the first clk_cfg cycle in which the port is out of reset
   task automatic cut_off(command_t c);
     int id;
-    id = open_xfer(1'b1, c.addr, c.data, 1'b0);
+    id = open_transfer(1'b1, c.addr, c.data, 1'b0);
     reg_we = 1'b1;
     reg_addr = c.addr;
     reg_wdata = c.data;
@@ -574,6 +584,18 @@ module demb_tb;
     repeat (2) @(negedge clk_cfg);
   endtask
 
+  // the reference model takes its revision from the first read
+  function automatic void check_revision(logic [31:0] value);
+    profile = value[0];
+    segments = int'(value[15:8]);
+    if (value[31:16] != 0 || value[7:1] != 0)
+      fail($sformatf("REVISION reads 0x%08h, with reserved bits set", value));
+    if (!profile && segments != 0)
+      fail($sformatf("REVISION reads 0x%08h: base revision with SEGMENTS %0d", value, segments));
+    if (profile && (segments < 16 || segments > 48))
+      fail($sformatf("REVISION reads 0x%08h: SEGMENTS %0d is outside 16 to 48", value, segments));
+  endfunction
+
   initial begin : master
     command_t c;
     repeat (5) @(negedge clk_cfg);
@@ -591,8 +613,13 @@ module demb_tb;
             cut_off(c);
           CMD_PULSE:
             cfg_pulse();
+          CMD_REVISION: begin
+            c.raw = 1;
+            transfer(c);
+            check_revision(last_rdata);
+          end
           default:
-            xfer(c);
+            transfer(c);
         endcase
         finished++;
       end
@@ -620,8 +647,8 @@ module demb_tb;
 
   function automatic void load_words(int b, int first, int last, int kind);
     for (int w = first; w <= last; w++) begin
-      wr(band_addr(b, COEF + 2 * w), gen.coef_value(kind, b, 2 * w));
-      wr(band_addr(b, COEF + 2 * w + 1), gen.coef_value(kind, b, 2 * w + 1));
+      wr(band_addr(b, COEF + 2 * w), stimulus.coef_value(kind, b, 2 * w));
+      wr(band_addr(b, COEF + 2 * w + 1), stimulus.coef_value(kind, b, 2 * w + 1));
     end
   endfunction
 
@@ -638,12 +665,12 @@ module demb_tb;
   endfunction
 
   function automatic void random_ceilings();
-    set_ceilings(gen.random_ceiling(), gen.random_ceiling(), gen.random_ceiling(), gen.random_ceiling());
+    set_ceilings(stimulus.random_ceiling(), stimulus.random_ceiling(), stimulus.random_ceiling(), stimulus.random_ceiling());
   endfunction
 
   task automatic core_reset_idle();
-    gen.plan_reset(4, 28);
-    gen.plan_reach(40);
+    stimulus.plan_reset(4, 28);
+    stimulus.plan_reach(40);
     void'(plan_go());
     drain();
   endtask
@@ -651,19 +678,11 @@ module demb_tb;
   // start of every run
 
   task automatic init_run();
-    command_t c;
-    gen.plan_reset(-1, 60);
+    stimulus.plan_reset(-1, 60);
     void'(plan_go());
     while (step < accept_from)
       @(negedge clk_core);
-    c.kind = CMD_XFER;
-    c.we = 1'b0;
-    c.raw = 1'b1;
-    c.addr = REVISION;
-    c.data = 32'h0;
-    c.at = 0;
-    commands.push_back(c);
-    posted++;
+    post(CMD_REVISION, 1'b0, REVISION, 32'h0, 0);
     rd(ID);
     rd(REVISION);
     sync_regs();
@@ -684,7 +703,7 @@ module demb_tb;
     sync_regs();
     frames_start = $realtime;
     measuring = 1;
-    void'(gen.plan_frames(0, 10, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 10, BINS_RANDOM));
     void'(plan_go());
     drain();
     measuring = 0;
@@ -708,12 +727,12 @@ module demb_tb;
     wr(COMMIT, 32'h1);
     read_all();
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
     idle_start = $realtime;
-    gen.plan_reach(2999);
-    void'(gen.plan_frames(3000, 2, BINS_RANDOM));
+    stimulus.plan_reach(2999);
+    void'(stimulus.plan_frames(3000, 2, BINS_RANDOM));
     base = plan_go();
     wait_step(base + 3000);
     idle_end = $realtime;
@@ -741,8 +760,8 @@ module demb_tb;
     sync_regs();
 
     // swap close to a frame start
-    gen.junk = 1;
-    void'(gen.plan_frames(0, 4, BINS_RANDOM));
+    stimulus.noise = 1;
+    void'(stimulus.plan_frames(0, 4, BINS_RANDOM));
     base = plan_go();
     after(base + 512 - 24);
     wr(COMMIT, 32'h1);
@@ -753,7 +772,7 @@ module demb_tb;
     sync_regs();
 
     // ceiling-only commits swept across the frame start
-    void'(gen.plan_frames(0, 2 * 16 + 1, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 2 * 16 + 1, BINS_RANDOM));
     base = plan_go();
     foreach (offsets[i]) begin
       after(base + 1024 * i + 80);
@@ -766,18 +785,20 @@ module demb_tb;
     read_all();
     sync_regs();
 
-    // end of burst in three bands, staggered, while band 2 is paused
-    load_all(COEF_RANDOM);
+    // End of burst in three bands, staggered, while band 2 is paused.
+    // Bands 1 and 2 swap tables, bands 0 and 3 change only their ceilings.
+    load_words(1, 0, 511, COEF_RANDOM);
+    load_words(2, 0, 511, COEF_RANDOM);
     random_ceilings();
     sync_regs();
-    void'(gen.plan_run(0, 0, 0, 512, BINS_RANDOM));
-    void'(gen.plan_run(1, 0, 0, 200, BINS_RANDOM));
-    void'(gen.plan_run(1, 208, 200, 312, BINS_RANDOM));
-    void'(gen.plan_run(3, 0, 0, 100, BINS_RANDOM));
-    void'(gen.plan_run(3, 116, 100, 412, BINS_RANDOM));
-    void'(gen.plan_run(2, 0, 0, 400, BINS_RANDOM));
-    void'(gen.plan_run(2, 800, 400, 112, BINS_RANDOM));
-    void'(gen.plan_frames(1000, 1, BINS_RANDOM));
+    void'(stimulus.plan_run(0, 0, 0, 512, BINS_RANDOM));
+    void'(stimulus.plan_run(1, 0, 0, 200, BINS_RANDOM));
+    void'(stimulus.plan_run(1, 208, 200, 312, BINS_RANDOM));
+    void'(stimulus.plan_run(3, 0, 0, 100, BINS_RANDOM));
+    void'(stimulus.plan_run(3, 116, 100, 412, BINS_RANDOM));
+    void'(stimulus.plan_run(2, 0, 0, 400, BINS_RANDOM));
+    void'(stimulus.plan_run(2, 800, 400, 112, BINS_RANDOM));
+    void'(stimulus.plan_frames(1000, 1, BINS_RANDOM));
     base = plan_go();
     after(base + 519 - 20);
     wr(COMMIT, 32'h1);
@@ -794,7 +815,7 @@ module demb_tb;
     wr(COMMIT, 32'h1);
     read_all();
     sync_regs();
-    void'(gen.plan_frames(0, 2, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 2, BINS_RANDOM));
     void'(plan_go());
     drain();
     for (int b = 0; b < 4; b++)
@@ -805,38 +826,24 @@ module demb_tb;
 
   // limiter
 
-  logic [11:0] limit_ceilings [10][4] = '{
-    '{12'h000, 12'hFFF, 12'h100, 12'h0A7},
-    '{12'h001, 12'h010, 12'h400, 12'h7FF},
-    '{12'h7FF, 12'h0FF, 12'h002, 12'h555},
-    '{12'h100, 12'h7FD, 12'h0C3, 12'h800},
-    '{12'hBFF, 12'h3FF, 12'h6DB, 12'h020},
-    '{12'h040, 12'h200, 12'hFFE, 12'h5A5},
-    '{12'h5A5, 12'h040, 12'h200, 12'h001},
-    '{12'h3FF, 12'hBFF, 12'h7FF, 12'h100},
-    '{12'h0A7, 12'h6DB, 12'h0FF, 12'h400},
-    '{12'hFFF, 12'h000, 12'h7FD, 12'h010}
+  // Every band meets every ceiling. The small ones limit estimates of
+  // only a few LSBs, where the low product bits decide the result.
+  logic [11:0] limit_ceilings [17] = '{
+    12'h001, 12'h002, 12'h003, 12'h007, 12'h010, 12'h01F, 12'h040, 12'h0A7, 12'h0C3,
+    12'h100, 12'h3FF, 12'h555, 12'h6DB, 12'h7FF, 12'hBFF, 12'hFFF, 12'h000
   };
 
-  // Bands 1 and 2 hold the limiter table; their exponents cover every
-  // interval. Bands 0 and 3 keep the unknown reset table and get zero bins.
   task automatic test_limiter();
-    int c1, c2;
-    load_words(1, 0, 511, COEF_LIMIT);
-    load_words(2, 0, 511, COEF_LIMIT);
-    for (int set = 0; set < 20; set++) begin
-      c1 = limit_ceilings[set % 10][(set < 10) ? 0 : 2];
-      c2 = limit_ceilings[set % 10][(set < 10) ? 1 : 3];
-      wr(band_addr(1, CEILING), 32'(c1));
-      wr(band_addr(2, CEILING), 32'(c2));
+    load_all(COEF_LIMIT);
+    for (int set = 0; set < 17; set++) begin
+      set_ceilings(limit_ceilings[set], limit_ceilings[(set + 4) % 17], limit_ceilings[(set + 8) % 17],
+                   limit_ceilings[(set + 12) % 17]);
       wr(COMMIT, 32'h1);
-      rd(band_addr(1, CEILING_LIVE));
-      rd(band_addr(2, BSTATUS));
+      rd(band_addr(set % 4, CEILING_LIVE));
+      rd(band_addr(set % 4, BSTATUS));
       sync_regs();
-      for (int b = 0; b < 4; b++) begin
-        void'(gen.plan_run(b, 0, 0, 512, (b == 1 || b == 2) ? BINS_HALF : BINS_ZERO));
-        void'(gen.plan_run(b, 512, 0, 512, (b == 0 || b == 3) ? BINS_ZERO : (set % 2 == 0) ? BINS_FULL : BINS_RANDOM));
-      end
+      void'(stimulus.plan_frames(0, 1, BINS_HALF));
+      void'(stimulus.plan_frames(512, 1, (set % 2 == 0) ? BINS_FULL : BINS_RANDOM));
       void'(plan_go());
       drain();
     end
@@ -857,13 +864,13 @@ module demb_tb;
     load_words(1, 0, 31, COEF_RANDOM);
     read_all();
     sync_regs();
-    gen.junk = 1;
+    stimulus.noise = 1;
 
     // aligned, then band 2 three cycles late, then aligned again
-    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 1, BINS_RANDOM));
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, (b == 2) ? 515 : 512, 0, 512, BINS_RANDOM));
-    void'(gen.plan_frames(1100, 1, BINS_RANDOM));
+      void'(stimulus.plan_run(b, (b == 2) ? 515 : 512, 0, 512, BINS_RANDOM));
+    void'(stimulus.plan_frames(1100, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
     rd(STATUS);
@@ -873,9 +880,9 @@ module demb_tb;
 
     // upper band 480 cycles late, so edge RAM writes meet reads
     for (int b = 0; b < 3; b++)
-      void'(gen.plan_run(b, 0, 0, 512, BINS_RANDOM));
-    void'(gen.plan_run(3, 480, 0, 512, BINS_RANDOM));
-    void'(gen.plan_frames(992, 1, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 0, 0, 512, BINS_RANDOM));
+    void'(stimulus.plan_run(3, 480, 0, 512, BINS_RANDOM));
+    void'(stimulus.plan_frames(992, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
     rd(STATUS);
@@ -887,16 +894,16 @@ module demb_tb;
 
     // short frames, and an extra one in band 1 that the others later match
     for (int b = 0; b < 4; b++) begin
-      void'(gen.plan_run(b, 0, 0, 300, BINS_RANDOM));
-      void'(gen.plan_run(b, 300, 0, 512, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 0, 0, 300, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 300, 0, 512, BINS_RANDOM));
     end
-    void'(gen.plan_run(1, 812, 0, 40, BINS_RANDOM));
+    void'(stimulus.plan_run(1, 812, 0, 40, BINS_RANDOM));
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, 852, 0, 512, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 852, 0, 512, BINS_RANDOM));
     for (int b = 0; b < 4; b++)
       if (b != 1)
-        void'(gen.plan_run(b, 1364, 0, 40, BINS_RANDOM));
-    void'(gen.plan_frames(1404, 1, BINS_RANDOM));
+        void'(stimulus.plan_run(b, 1364, 0, 40, BINS_RANDOM));
+    void'(stimulus.plan_frames(1404, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
     read_all();
@@ -905,13 +912,13 @@ module demb_tb;
     wr(STATUS, 32'hF);
     sync_regs();
 
-    // stopped frames: band 1 resumes after exactly 511 empty cycles, band 0 one cycle later
+    // stopped frames, band 1 resuming after exactly 511 empty cycles and band 0 one later
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, 0, 0, 250, BINS_RANDOM));
-    void'(gen.plan_run(1, 249 + 512, 250, 262, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 0, 0, 250, BINS_RANDOM));
+    void'(stimulus.plan_run(1, 249 + 512, 250, 262, BINS_RANDOM));
     for (int i = 0; i < 5; i++)
-      gen.plan_pair(249 + 513 + i, 0, 250 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
-    gen.plan_reach(1300);
+      stimulus.plan_pair(249 + 513 + i, 0, 250 + i, 1'b0, stimulus.bin_pair(BINS_RANDOM));
+    stimulus.plan_reach(1300);
     base = plan_go();
     after(base + 300);
     rd(band_addr(2, BSTATUS));
@@ -924,38 +931,51 @@ module demb_tb;
     sync_regs();
 
     // long frames, then pauses inside a frame
-    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 1, BINS_RANDOM));
     for (int b = 0; b < 4; b++)
       for (int i = 0; i < 6; i++)
-        gen.plan_pair(512 + i + 2 * b, b, 512 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
+        stimulus.plan_pair(512 + i + 2 * b, b, 512 + i, 1'b0, stimulus.bin_pair(BINS_RANDOM));
     at = 600;
-    void'(gen.plan_run(0, at, 0, 200, BINS_RANDOM));
-    void'(gen.plan_run(0, at + 300, 200, 312, BINS_RANDOM));
-    void'(gen.plan_run(1, at, 0, 20, BINS_RANDOM));
-    void'(gen.plan_run(1, at + 21, 20, 492, BINS_RANDOM));
-    void'(gen.plan_run(2, at, 0, 490, BINS_RANDOM));
-    void'(gen.plan_run(2, at + 495, 490, 22, BINS_RANDOM));
-    void'(gen.plan_run(3, at, 0, 400, BINS_RANDOM));
-    void'(gen.plan_run(3, at + 437, 400, 112, BINS_RANDOM));
-    void'(gen.plan_frames(at + 1000, 1, BINS_RANDOM));
+    void'(stimulus.plan_run(0, at, 0, 200, BINS_RANDOM));
+    void'(stimulus.plan_run(0, at + 300, 200, 312, BINS_RANDOM));
+    void'(stimulus.plan_run(1, at, 0, 20, BINS_RANDOM));
+    void'(stimulus.plan_run(1, at + 21, 20, 492, BINS_RANDOM));
+    void'(stimulus.plan_run(2, at, 0, 490, BINS_RANDOM));
+    void'(stimulus.plan_run(2, at + 495, 490, 22, BINS_RANDOM));
+    void'(stimulus.plan_run(3, at, 0, 400, BINS_RANDOM));
+    void'(stimulus.plan_run(3, at + 437, 400, 112, BINS_RANDOM));
+    void'(stimulus.plan_frames(at + 1000, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
     read_all();
     sync_regs();
 
-    // stale edge bins: the frame after a core reset must not merge the frame before it
+    // status set before an idle core reset reads 0 after it
+    for (int b = 0; b < 3; b++)
+      void'(stimulus.plan_run(b, 0, 0, 512, BINS_RANDOM));
+    void'(stimulus.plan_run(3, 1, 0, 100, BINS_RANDOM));
+    stimulus.plan_reach(1200);
+    void'(plan_go());
+    drain();
+    rd(STATUS);
+    rd(band_addr(3, BSTATUS));
+    sync_regs();
     core_reset_idle();
+    read_all();
+    sync_regs();
+
+    // stale edge bins, which the frame after a core reset must not merge
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, 0, 0, 230, BINS_ZERO));
-    void'(gen.plan_run(1, 0, 0, 32, BINS_RANDOM));
-    gen.plan_reset(200, 240);
+      void'(stimulus.plan_run(b, 0, 0, 230, BINS_ZERO));
+    void'(stimulus.plan_run(1, 0, 0, 32, BINS_RANDOM));
+    stimulus.plan_reset(200, 240);
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, 245, 0, 512, BINS_ZERO));
-    void'(gen.plan_run(0, 245 + 480, 480, 32, BINS_RANDOM));
-    void'(gen.plan_run(1, 245, 0, 10, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 245, 0, 512, BINS_ZERO));
+    void'(stimulus.plan_run(0, 245 + 480, 480, 32, BINS_RANDOM));
+    void'(stimulus.plan_run(1, 245, 0, 10, BINS_RANDOM));
     for (int p = 10; p < 512; p++)
-      gen.plan_drop(245 + p, 1);
-    gen.plan_reach(245 + 512 + 600);
+      stimulus.plan_drop(245 + p, 1);
+    stimulus.plan_reach(245 + 512 + 600);
     void'(plan_go());
     drain();
     read_all();
@@ -974,18 +994,18 @@ module demb_tb;
       load_words(b, 0, 63, COEF_RANDOM);
     read_all();
     sync_regs();
-    gen.junk = 1;
+    stimulus.noise = 1;
 
     // reset in mid-traffic with a ceiling write in flight
-    void'(gen.plan_frames(0, 2, BINS_RANDOM));
-    gen.plan_reset(900, 940);
+    void'(stimulus.plan_frames(0, 2, BINS_RANDOM));
+    stimulus.plan_reset(900, 940);
     for (int i = 940; i < 945; i++)
       for (int b = 0; b < 4; b++)
-        gen.plan_pair(i, b, 0, 1'b1, gen.bin_pair(BINS_RANDOM));
+        stimulus.plan_pair(i, b, 0, 1'b1, stimulus.bin_pair(BINS_RANDOM));
     for (int f = 0; f < 3; f++)
       for (int b = 0; b < 4; b++)
-        void'(gen.plan_run(b, 945 + 64 * f, 0, 64, BINS_RANDOM));
-    gen.plan_reach(945 + 192 + 600);
+        void'(stimulus.plan_run(b, 945 + 64 * f, 0, 64, BINS_RANDOM));
+    stimulus.plan_reach(945 + 192 + 600);
     base = plan_go();
     after(base + 900 - 24);
     wr(band_addr(1, CEILING), 32'h123);
@@ -1000,16 +1020,16 @@ module demb_tb;
 
     // reset in mid-frame, then an access and a frame start in the first cycles allowed
     for (int b = 0; b < 4; b++) begin
-      void'(gen.plan_run(b, 0, 0, 64, BINS_RANDOM));
-      void'(gen.plan_run(b, 64, 64, 448, BINS_ZERO));
+      void'(stimulus.plan_run(b, 0, 0, 64, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 64, 64, 448, BINS_ZERO));
     end
-    gen.plan_reset(300, 340);
+    stimulus.plan_reset(300, 340);
     for (int i = 340; i < 345; i++)
       for (int b = 0; b < 4; b++)
-        gen.plan_pair(i, b, 0, 1'b1, gen.bin_pair(BINS_RANDOM));
+        stimulus.plan_pair(i, b, 0, 1'b1, stimulus.bin_pair(BINS_RANDOM));
     for (int b = 0; b < 4; b++) begin
-      void'(gen.plan_run(b, 345, 0, 64, BINS_RANDOM));
-      void'(gen.plan_run(b, 345 + 64, 64, 448, BINS_ZERO));
+      void'(stimulus.plan_run(b, 345, 0, 64, BINS_RANDOM));
+      void'(stimulus.plan_run(b, 345 + 64, 64, 448, BINS_ZERO));
     end
     base = plan_go();
     after(base + 345);
@@ -1019,29 +1039,44 @@ module demb_tb;
     sync_regs();
     drain();
     read_all();
+
+    // with nothing in flight, an idle reset performs no transfer again
+    wr(band_addr(2, CEILING), 32'h0345);
+    wr(COMMIT, 32'h1);
+    sync_regs();
+    core_reset_idle();
+    read_all();
+    wr(band_addr(1, COEF + 30), 32'h1357_2468);
+    wr(band_addr(1, COEF + 31), 32'h7531_8642);
+    sync_regs();
+    core_reset_idle();
+    read_all();
     sync_regs();
   endtask
 
   // cfg reset
 
+  // Bands 2 and 3 carry the traffic, and bands 0 and 1 zero bins over
+  // their unknown reset tables.
   task automatic test_cfg_reset();
     longint base;
 
-    load_all(COEF_RANDOM);
+    load_words(2, 0, 511, COEF_RANDOM);
+    load_words(3, 0, 511, COEF_RANDOM);
     random_ceilings();
     wr(COMMIT, 32'h1);
     load_words(2, 0, 511, COEF_RANDOM);
     load_words(3, 0, 510, COEF_RANDOM);
-    wr(band_addr(3, COEF + 1022), gen.coef_value(COEF_RANDOM, 3, 1022));
+    wr(band_addr(3, COEF + 1022), stimulus.coef_value(COEF_RANDOM, 3, 1022));
     read_all();
     sync_regs();
-    gen.junk = 1;
-    void'(gen.plan_frames(0, 6, BINS_RANDOM));
+    stimulus.noise = 1;
+    plan_traffic(6);
     base = plan_go();
 
     // the word-completing write is cut off, then a commit in the first cycle
     after(base + 600);
-    post(CMD_CUT, 1'b1, band_addr(3, COEF + 1023), gen.coef_value(COEF_RANDOM, 3, 1023), 0);
+    post(CMD_CUT, 1'b1, band_addr(3, COEF + 1023), stimulus.coef_value(COEF_RANDOM, 3, 1023), 0);
     wr(COMMIT, 32'h1);
     read_all();
     sync_regs();
@@ -1055,12 +1090,18 @@ module demb_tb;
     rd(SCRATCH);
     read_all();
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_RANDOM));
+    plan_traffic(1);
     void'(plan_go());
     drain();
   endtask
 
-  // register port
+  function automatic void plan_traffic(int count);
+    for (int b = 0; b < 4; b++)
+      for (int f = 0; f < count; f++)
+        void'(stimulus.plan_run(b, 512 * f, 0, 512, (b < 2) ? BINS_ZERO : BINS_RANDOM));
+  endfunction
+
+  // register corner cases
 
   task automatic test_regs();
     logic [15:0] targets [15] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h1000, 16'h1001,
@@ -1112,16 +1153,16 @@ module demb_tb;
     // band 0 table, with a replaced stage on words 5 and 6
     for (int w = 0; w < 512; w++) begin
       if (w == 5) begin
-        wr(band_addr(0, COEF + 10), gen.coef_value(COEF_RANDOM, 0, 10));
-        wr(band_addr(0, COEF + 10), gen.coef_value(COEF_RANDOM, 0, 10));
-        wr(band_addr(0, COEF + 11), gen.coef_value(COEF_RANDOM, 0, 11));
+        wr(band_addr(0, COEF + 10), stimulus.coef_value(COEF_RANDOM, 0, 10));
+        wr(band_addr(0, COEF + 10), stimulus.coef_value(COEF_RANDOM, 0, 10));
+        wr(band_addr(0, COEF + 11), stimulus.coef_value(COEF_RANDOM, 0, 11));
       end else if (w == 6) begin
-        wr(band_addr(0, COEF + 12), gen.coef_value(COEF_RANDOM, 0, 12));
-        wr(band_addr(0, COEF + 14), gen.coef_value(COEF_RANDOM, 0, 14));
-        wr(band_addr(0, COEF + 13), gen.coef_value(COEF_RANDOM, 0, 13));
+        wr(band_addr(0, COEF + 12), stimulus.coef_value(COEF_RANDOM, 0, 12));
+        wr(band_addr(0, COEF + 14), stimulus.coef_value(COEF_RANDOM, 0, 14));
+        wr(band_addr(0, COEF + 13), stimulus.coef_value(COEF_RANDOM, 0, 13));
         rd(band_addr(0, LOADED));
-        wr(band_addr(0, COEF + 12), gen.coef_value(COEF_RANDOM, 0, 12));
-        wr(band_addr(0, COEF + 13), gen.coef_value(COEF_RANDOM, 0, 13));
+        wr(band_addr(0, COEF + 12), stimulus.coef_value(COEF_RANDOM, 0, 12));
+        wr(band_addr(0, COEF + 13), stimulus.coef_value(COEF_RANDOM, 0, 13));
       end else begin
         load_words(0, w, w, COEF_RANDOM);
       end
@@ -1140,14 +1181,14 @@ module demb_tb;
     wr(COMMIT, 32'h1);
     read_all();
     sync_regs();
-    gen.junk = 1;
-    void'(gen.plan_run(0, 0, 0, 512, BINS_RANDOM));
+    stimulus.noise = 1;
+    void'(stimulus.plan_run(0, 0, 0, 512, BINS_RANDOM));
     for (int b = 1; b < 4; b++)
-      void'(gen.plan_run(b, 0, 0, 512, BINS_ZERO));
+      void'(stimulus.plan_run(b, 0, 0, 512, BINS_ZERO));
     void'(plan_go());
     drain();
 
-    // decode: every address one bit away from a register
+    // every address one bit away from a register
     foreach (targets[i]) begin
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         alias_addr = targets[i] ^ (16'h1 << bit_index);
@@ -1164,12 +1205,12 @@ module demb_tb;
     wr(STATUS, 32'hF);
     sync_regs();
     for (int b = 0; b < 4; b++) begin
-      void'(gen.plan_run(b, 0, 0, 100, (b == 0) ? BINS_RANDOM : BINS_ZERO));
-      void'(gen.plan_run(b, 100 + b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+      void'(stimulus.plan_run(b, 0, 0, 100, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+      void'(stimulus.plan_run(b, 100 + b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
     end
-    gen.plan_pair(700, 2, 3, 1'b0, gen.bin_pair(BINS_RANDOM));
+    stimulus.plan_pair(700, 2, 3, 1'b0, stimulus.bin_pair(BINS_RANDOM));
     for (int b = 0; b < 4; b++)
-      void'(gen.plan_run(b, 800 + 480 * b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
+      void'(stimulus.plan_run(b, 800 + 480 * b, 0, 512, (b == 0) ? BINS_RANDOM : BINS_ZERO));
     void'(plan_go());
     drain();
     read_all();
@@ -1186,7 +1227,7 @@ module demb_tb;
     sync_regs();
 
     // writes while a commit is pending after a stopped frame
-    void'(gen.plan_run(0, 0, 0, 100, BINS_RANDOM));
+    void'(stimulus.plan_run(0, 0, 0, 100, BINS_RANDOM));
     base = plan_go();
     after(base + 100);
     wr(COMMIT, 32'h1);
@@ -1201,7 +1242,7 @@ module demb_tb;
 
     // the same with a paused frame and every kind of held write
     for (int k = 0; k < 6; k++)
-      void'(gen.plan_run(0, 300 * k, 60 * k, 60, BINS_RANDOM));
+      void'(stimulus.plan_run(0, 300 * k, 60 * k, 60, BINS_RANDOM));
     base = plan_go();
     after(base + 60);
     wr(COMMIT, 32'h1);
@@ -1243,9 +1284,9 @@ module demb_tb;
       wr(COMMIT, 32'h1);
       read_all();
       sync_regs();
-      void'(gen.plan_run(0, 0, 0, 512, BINS_HALF));
+      void'(stimulus.plan_run(0, 0, 0, 512, BINS_HALF));
       for (int b = 1; b < 4; b++)
-        void'(gen.plan_run(b, 0, 0, 512, BINS_ZERO));
+        void'(stimulus.plan_run(b, 0, 0, 512, BINS_ZERO));
       void'(plan_go());
       drain();
       return;
@@ -1266,8 +1307,8 @@ module demb_tb;
     end
     wr(COMMIT, 32'h1);
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_HALF));
-    void'(gen.plan_frames(512, 1, BINS_RANDOM));
+    void'(stimulus.plan_frames(0, 1, BINS_HALF));
+    void'(stimulus.plan_frames(512, 1, BINS_RANDOM));
     void'(plan_go());
     drain();
 
@@ -1280,7 +1321,7 @@ module demb_tb;
     rd(band_addr(2, PROFILE + 7));
     wr(COMMIT, 32'h1);
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(stimulus.plan_frames(0, 1, BINS_HALF));
     void'(plan_go());
     drain();
 
@@ -1291,13 +1332,13 @@ module demb_tb;
     wr(band_addr(0, PROFILE + 2), 32'h0090);
     wr(COMMIT, 32'h1);
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(stimulus.plan_frames(0, 1, BINS_HALF));
     void'(plan_go());
     drain();
 
     // held profile writes while band 0 waits for its next frame
     for (int k = 0; k < 4; k++)
-      void'(gen.plan_run(0, 300 * k, 80 * k, 80, BINS_HALF));
+      void'(stimulus.plan_run(0, 300 * k, 80 * k, 80, BINS_HALF));
     base = plan_go();
     after(base + 80);
     wr(COMMIT, 32'h1);
@@ -1308,7 +1349,7 @@ module demb_tb;
       rd(band_addr(b, PROFILE + 4));
     after(base + 900 + 80 + 520);
     sync_regs();
-    void'(gen.plan_frames(0, 1, BINS_HALF));
+    void'(stimulus.plan_frames(0, 1, BINS_HALF));
     void'(plan_go());
     drain();
     read_all();
@@ -1328,36 +1369,36 @@ module demb_tb;
   task automatic random_traffic(int episodes);
     int at, kind, late, cut;
     for (int e = 0; e < episodes; e++) begin
-      kind = gen.rand_below(20);
-      at = gen.rand_below(12);
+      kind = stimulus.rand_below(20);
+      at = stimulus.rand_below(12);
       if (kind < 10) begin
-        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+        void'(stimulus.plan_frames(at, 1, BINS_RANDOM));
       end else if (kind < 13) begin
         for (int b = 0; b < 4; b++) begin
-          cut = 1 + gen.rand_below(510);
-          void'(gen.plan_run(b, at, 0, cut, BINS_RANDOM));
-          void'(gen.plan_run(b, at + cut + gen.rand_below(40), cut, 512 - cut, BINS_RANDOM));
+          cut = 1 + stimulus.rand_below(510);
+          void'(stimulus.plan_run(b, at, 0, cut, BINS_RANDOM));
+          void'(stimulus.plan_run(b, at + cut + stimulus.rand_below(40), cut, 512 - cut, BINS_RANDOM));
         end
       end else if (kind < 15) begin
-        cut = 1 + gen.rand_below(511);
-        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+        cut = 1 + stimulus.rand_below(511);
+        void'(stimulus.plan_frames(at, 1, BINS_RANDOM));
         for (int b = 0; b < 4; b++)
-          gen.plan_sof(at + cut, b);
+          stimulus.plan_sof(at + cut, b);
       end else if (kind < 17) begin
-        late = 1 + gen.rand_below(4);
-        cut = gen.rand_below(4);
+        late = 1 + stimulus.rand_below(4);
+        cut = stimulus.rand_below(4);
         for (int b = 0; b < 4; b++)
-          void'(gen.plan_run(b, at + ((b == cut) ? late : 0), 0, 512, BINS_RANDOM));
+          void'(stimulus.plan_run(b, at + ((b == cut) ? late : 0), 0, 512, BINS_RANDOM));
       end else if (kind < 19) begin
-        void'(gen.plan_frames(at, 1, BINS_RANDOM));
+        void'(stimulus.plan_frames(at, 1, BINS_RANDOM));
         for (int b = 0; b < 4; b++)
-          for (int i = 0; i < gen.rand_below(6); i++)
-            gen.plan_pair(at + 512 + i, b, 512 + i, 1'b0, gen.bin_pair(BINS_RANDOM));
+          for (int i = 0; i < stimulus.rand_below(6); i++)
+            stimulus.plan_pair(at + 512 + i, b, 512 + i, 1'b0, stimulus.bin_pair(BINS_RANDOM));
       end else begin
-        cut = 1 + gen.rand_below(500);
+        cut = 1 + stimulus.rand_below(500);
         for (int b = 0; b < 4; b++)
-          void'(gen.plan_run(b, at, 0, cut, BINS_RANDOM));
-        gen.plan_reach(at + cut + 520);
+          void'(stimulus.plan_run(b, at, 0, cut, BINS_RANDOM));
+        stimulus.plan_reach(at + cut + 520);
       end
       void'(plan_go());
       while (stim.size() >= 200)
@@ -1370,29 +1411,29 @@ module demb_tb;
   task automatic random_registers();
     int b, op, w;
     while (!traffic_done) begin
-      b = gen.rand_below(4);
-      op = gen.rand_below(20);
+      b = stimulus.rand_below(4);
+      op = stimulus.rand_below(20);
       if (op < 5) begin
-        wr(band_addr(b, CEILING), {20'h0, gen.random_ceiling()});
+        wr(band_addr(b, CEILING), {20'h0, stimulus.random_ceiling()});
       end else if (op < 7) begin
         wr(COMMIT, 32'h1);
       end else if (op < 13) begin
-        rd(band_addr(b, gen.rand_below(4)));
+        rd(band_addr(b, stimulus.rand_below(4)));
       end else if (op < 15) begin
-        wr(band_addr(b, BSTATUS), 32'(gen.rand_below(32)));
+        wr(band_addr(b, BSTATUS), 32'(stimulus.rand_below(32)));
       end else if (op < 17) begin
         rd(STATUS);
-        wr(STATUS, 32'(gen.rand_below(16)));
+        wr(STATUS, 32'(stimulus.rand_below(16)));
       end else if (op < 19) begin
-        w = gen.rand_below(512);
-        wr(band_addr(b, COEF + 2 * w), gen.coef_value(COEF_RANDOM, b, 2 * w));
-        wr(band_addr(b, COEF + 2 * w + 1 + 2 * gen.rand_below(2)), gen.coef_value(COEF_RANDOM, b, 2 * w + 1));
+        w = stimulus.rand_below(512);
+        wr(band_addr(b, COEF + 2 * w), stimulus.coef_value(COEF_RANDOM, b, 2 * w));
+        wr(band_addr(b, COEF + 2 * w + 1 + 2 * stimulus.rand_below(2)), stimulus.coef_value(COEF_RANDOM, b, 2 * w + 1));
       end else begin
-        wr(SCRATCH, 32'(gen.rand64()));
+        wr(SCRATCH, 32'(stimulus.rand64()));
         rd(SCRATCH);
       end
       sync_regs();
-      repeat (gen.rand_below(3)) @(negedge clk_cfg);
+      repeat (stimulus.rand_below(3)) @(negedge clk_cfg);
     end
   endtask
 
@@ -1402,7 +1443,7 @@ module demb_tb;
     wr(COMMIT, 32'h1);
     read_all();
     sync_regs();
-    gen.junk = 1;
+    stimulus.noise = 1;
     fork
       random_traffic(24);
       random_registers();
@@ -1417,7 +1458,7 @@ module demb_tb;
     demb_ref first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    gen = new(seed, test_name);
+    stimulus = new(seed, test_name);
     first = new();
     states.push_back(first);
     init_run();
@@ -1437,7 +1478,7 @@ module demb_tb;
     drain();
     repeat (40) @(negedge clk_core);
     $display("%0d register transfers, %0d clk_core cycles, at most %0d reference states at once",
-             xfers.size(), step, states_peak);
+             transfers.size(), step, most_states);
     $display("BENCH PASS");
     $finish;
   end
