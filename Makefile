@@ -5,7 +5,7 @@ PYTHON ?= python3
 include flow/settings.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all band demb ci-flow check-floorplan clean-band clean-demb FORCE
+.PHONY: all band demb band-route demb-route views ci-flow check-floorplan clean-band clean-demb FORCE
 
 all: band demb
 
@@ -16,7 +16,7 @@ OPENROAD_PY = openroad -python -no_splash -threads $(THREADS) -exit
 # run COMMAND LOG: keep the tool's output in the log, show its tail on failure
 run = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-rtl_files = $(shell $(PYTHON) flow/rtl_files.py $(1))
+rtl_files = $(shell $(PYTHON) flow/rtl_files.py $(1) $(VARIANT))
 
 define level_rules
 $(1)_BUILD = build/$(1)-$(VARIANT)
@@ -42,16 +42,29 @@ $(1)_FLOORPLAN_SET = $$($(1)_VIEWS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) \
 	PLACE_REPAIR_GROWTH=$(PLACE_REPAIR_GROWTH) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
 	SRAM_CHANNEL_UM=$(SRAM_CHANNEL_UM) SRAM_HALO_UM=$(SRAM_HALO_UM) TAP_CELL=$(TAP_CELL) \
 	TAP_DISTANCE_UM=$(TAP_DISTANCE_UM) PIN_LAYER_EW=$(PIN_LAYER_EW) PIN_LAYER_NS=$(PIN_LAYER_NS) \
-	BAND_CHANNEL_UM=$(BAND_CHANNEL_UM) BAND_LEF=$$(band_BUILD)/demb_band.lef
+	BAND_CHANNEL_UM=$(BAND_CHANNEL_UM) $$(if $$(filter demb,$(1)),BAND_LEF=$$(band_BUILD)/views/demb_band.lef)
 
 $(1)_SCAN_SET = PRIMARY_TAG=$(PRIMARY_TAG) SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" ASYNC_PORTS="$$($(1)_ASYNC_PORTS)"
 
 $(1)_PLACE_SET = $$($(1)_VIEWS_SET) SDC_FILE=constraints/$(1)_func.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)
 
+# the top times each band by its own views, one per corner
+$(1)_BLOCK_VIEWS = $$(if $$(filter demb,$(1)),$$(band_BUILD)/views/demb_band)
+$(1)_CTS_SET = $$($(1)_PLACE_SET) CORNERS="$(CORNERS)" BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) \
+	LIB_FILES_SLOW="$(SLOW_LIBS) $$(addsuffix _SS.lib,$$($(1)_BLOCK_VIEWS))" \
+	LIB_FILES_FAST="$(FAST_LIBS) $$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS))" \
+	CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUF_LIST="$(CTS_BUF_LIST)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+
+$(1)_ROUTE_SET = $$($(1)_CTS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT)
+
+$(1)_FINAL_SET = $$($(1)_ROUTE_SET) FILL_CELLS="$(FILL_CELLS)"
+
 $(1)_ENV = DESIGN=$$($(1)_DESIGN) LEVEL=$(1) VARIANT=$(VARIANT) STAGE_DIR=$$($(1)_BUILD) \
 	REPORT_DIR=$$($(1)_BUILD)/reports FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$$($(1)_SYNTH_SET) $$($(1)_FLOORPLAN_SET) $$($(1)_SCAN_SET) $$($(1)_PLACE_SET)
+	$$($(1)_SYNTH_SET) $$($(1)_FLOORPLAN_SET) $$($(1)_SCAN_SET) $$($(1)_FINAL_SET)
 
 $$($(1)_BUILD)/stamps $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports:
 	@mkdir -p $$@
@@ -69,7 +82,7 @@ $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/stamps/1_synth | $$($(1)_BUILD)/logs $$
 	@cat $$($(1)_BUILD)/reports/1_synth.rpt
 
 # floorplan, macros, pins, taps, power grid and scan swap
-$$($(1)_BUILD)/stamps/2_floorplan: $$($(1)_BUILD)/1_synth.v $$(if $$(filter demb,$(1)),$$(band_BUILD)/demb_band.lef) FORCE
+$$($(1)_BUILD)/stamps/2_floorplan: $$($(1)_BUILD)/1_synth.v $$(if $$(filter demb,$(1)),$$(band_BUILD)/views/demb_band.lef) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_FLOORPLAN_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/load.tcl flow/floorplan.py flow/pdn.tcl flow/scan.py
 
@@ -107,24 +120,105 @@ $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/place_dp.tcl,$$($(1)_BUILD)/logs/3_3_place_dp.log)
 	@grep -E '^(before timing repair|detailed placement|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/3_3_place_dp.rpt
 
+# clock tree and timing repair at both corners
+$$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(addsuffix _SS.lib,$$($(1)_BLOCK_VIEWS)) \
+		$$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS)) FORCE
+	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
+		flow/corners.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
+		constraints/$(1)_func.sdc
+
+$$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
+	@echo "== $(1) clock tree"
+	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/cts.tcl,$$($(1)_BUILD)/logs/4_cts.log)
+	@grep -E '^(clock tree|timing repair|insertion .*|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/4_cts.rpt
+
+# global route, repair on its parasitics, antennas
+$$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/4_cts.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ROUTE_SET)' -- $$(filter-out FORCE,$$^) \
+		flow/corners.tcl flow/global_route.tcl flow/report.tcl flow/report_corners.tcl constraints/$(1)_func.sdc
+
+$$($(1)_BUILD)/5_1_grt.odb: $$($(1)_BUILD)/stamps/5_1_grt
+	@echo "== $(1) global route"
+	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/global_route.tcl,$$($(1)_BUILD)/logs/5_1_grt.log)
+	@grep -E '^Total' $$($(1)_BUILD)/logs/5_1_grt.log | sed 's/^/overflow /' >> $$($(1)_BUILD)/reports/5_1_grt.rpt
+	@grep -E '^(global route|timing repair|insertion .*|overflow .*|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/5_1_grt.rpt
+
+# detailed route
+$$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/5_1_grt.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ROUTE_SET)' -- $$(filter-out FORCE,$$^) flow/detail_route.tcl
+
+$$($(1)_BUILD)/5_2_route.odb: $$($(1)_BUILD)/stamps/5_2_route
+	@echo "== $(1) detailed route"
+	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl,$$($(1)_BUILD)/logs/5_2_route.log)
+	@cat $$($(1)_BUILD)/reports/5_2_route.rpt
+
+# fill, final database, extraction and final timing
+$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/5_2_route.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_FINAL_SET)' -- $$(filter-out FORCE,$$^) \
+		flow/corners.tcl flow/final.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
+		constraints/$(1)_func.sdc
+
+$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/stamps/6_final
+	@echo "== $(1) fill and final timing"
+	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/final.tcl,$$($(1)_BUILD)/logs/6_final.log)
+	@grep -E '^(final|insertion .*|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/6_final.rpt
+
+$$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb
+
+# layout: the kit's cells, and at the top the routed band, as instances
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/stream.py $$(if $$(filter demb,$(1)),$$(band_BUILD)/6_final.gds)
+	@echo "== $(1) stream"
+	@$$(call run,$(PYTHON_EXE) flow/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $$< $$@ $$($(1)_DESIGN) \
+		-- $(TECH_LEF) $(SC_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef) \
+		$$(if $$(filter demb,$(1)),$$(band_BUILD)/views/demb_band.lef) \
+		-- $(CELL_GDS) $$(if $$(filter demb,$(1)),$$(band_BUILD)/6_final.gds),$$($(1)_BUILD)/logs/6_stream.log)
+	@tail -1 $$($(1)_BUILD)/logs/6_stream.log
+
 clean-$(1):
 	rm -rf $$($(1)_BUILD)
 endef
 
 $(foreach level,band demb,$(eval $(call level_rules,$(level))))
 
-band: $(band_BUILD)/3_3_place_dp.odb $(band_BUILD)/band.png
+band: $(band_BUILD)/3_3_place_dp.odb
 
-# A temporary abstract of the placed band stands in for the hardened
-# band's views until the band is routed.
-$(band_BUILD)/demb_band.lef: $(band_BUILD)/3_3_place_dp.odb flow/abstract.tcl
-	@echo "== band abstract (temporary, from placement)"
+# The top is floorplanned on the routed band's abstract and timed by its
+# Liberty views, each written in an OpenROAD session of its own.
+band_VIEWS = $(band_BUILD)/views
+view_libs_SS = $(SLOW_LIBS)
+view_libs_TT = $(TYPICAL_LIBS)
+view_libs_FF = $(FAST_LIBS)
+
+$(band_VIEWS)/demb_band.lef: $(band_BUILD)/6_final.odb flow/abstract.tcl
+	@echo "== band abstract"
 	@$(call run,$(band_ENV) $(OPENROAD) flow/abstract.tcl,$(band_BUILD)/logs/abstract.log)
 
-$(band_BUILD)/band.png: $(band_BUILD)/3_3_place_dp.odb flow/picture.py
+$(band_VIEWS)/demb_band_%.lib: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef flow/views.tcl constraints/band_func.sdc
+	@echo "== band timing view $*"
+	@$(call run,$(band_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(view_libs_$*)" $(OPENROAD) flow/views.tcl,$(band_BUILD)/logs/views_$*.log)
+
+$(band_BUILD)/band.png: $(band_BUILD)/6_final.odb flow/picture.py
 	@$(call run,$(OPENROAD_PY) flow/picture.py $< $@,$(band_BUILD)/logs/picture.log)
 
+band-route: $(band_BUILD)/6_final.gds $(band_VIEWS)/demb_band.lef \
+	$(foreach corner,SS TT FF,$(band_VIEWS)/demb_band_$(corner).lib) $(band_BUILD)/band.png
+
 demb: $(demb_BUILD)/2_floorplan.odb
+
+demb-route: $(demb_BUILD)/6_final.gds
+
+# hand-off views of both levels
+HANDOFF = build/handoff/$(VARIANT)
+views: band-route demb-route
+	@mkdir -p $(HANDOFF)
+	cp $(band_BUILD)/6_final.gds $(HANDOFF)/demb_band.gds
+	cp $(band_VIEWS)/demb_band.lef $(band_VIEWS)/demb_band_*.lib $(HANDOFF)/
+	cp $(band_BUILD)/6_final.v $(HANDOFF)/demb_band.v
+	cp $(band_BUILD)/6_final.spef $(HANDOFF)/demb_band.spef
+	cp $(demb_BUILD)/6_final.gds $(HANDOFF)/demb.gds
+	cp $(demb_BUILD)/6_final.v $(HANDOFF)/demb.v
+	cp $(demb_BUILD)/6_final.spef $(HANDOFF)/demb.spef
+	cp constraints/band_func.sdc constraints/band_shift.sdc constraints/demb_func.sdc constraints/demb_shift.sdc $(HANDOFF)/
 
 check-floorplan: $(band_BUILD)/3_3_place_dp.odb
 	@$(band_ENV) $(OPENROAD_PY) scripts/check_floorplan.py $<
@@ -137,3 +231,39 @@ ci-flow: $(band_BUILD)/3_2_scan.odb $(demb_BUILD)/1_synth.v
 	@$(band_ENV) $(OPENROAD_PY) scripts/check_floorplan.py $(band_BUILD)/ci_legalized.odb
 
 FORCE:
+
+# profile revision: the patches in eco/ applied to a copy of rtl/
+.PHONY: profile-rtl model proof ci
+profile-rtl:
+	@rm -rf build/profile
+	@mkdir -p build/profile
+	@cp -r rtl build/profile/
+	@patch -d build/profile -p1 -s --no-backup-if-mismatch < eco/profile_band.patch
+	@patch -d build/profile -p1 -s --no-backup-if-mismatch < eco/profile_top.patch
+ifneq ($(SEGMENTS),)
+	@sed -i 's/SEGMENTS = [0-9]*/SEGMENTS = $(SEGMENTS)/' build/profile/rtl/demb_band.sv build/profile/rtl/band_ctrl.sv build/profile/rtl/demb_regs.sv
+endif
+	@echo "profile RTL in build/profile/rtl"
+
+ifeq ($(VARIANT),profile)
+$(band_BUILD)/stamps/1_synth $(demb_BUILD)/stamps/1_synth: profile-rtl
+endif
+
+model:
+	$(PYTHON) model/test_model.py
+
+proof:
+	sh formal/run_proof.sh
+
+# the floorplan check must reject a wrong top routing layer
+check-floorplan-fault: $(band_BUILD)/3_2_scan.odb
+	@if $(band_ENV) $(band_FLOORPLAN_ENV) TOP_LAYER=M7 $(OPENROAD_PY) scripts/check_floorplan.py $< \
+		> $(band_BUILD)/reports/check_floorplan_fault.rpt 2>&1; then \
+		echo "floorplan check passed a wrong top layer"; exit 1; \
+	else \
+		grep FAIL $(band_BUILD)/reports/check_floorplan_fault.rpt; \
+		echo "floorplan check rejects a wrong top layer, as it must"; \
+	fi
+
+ci:
+	@THREADS=$(THREADS) bash scripts/ci.sh

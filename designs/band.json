@@ -52,7 +52,8 @@
       "+test=cfg_reset",
       "+test=regs",
       "+test=profile",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

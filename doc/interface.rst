@@ -364,11 +364,17 @@ that clock running. With ``test_mode`` high, the reset pins act directly.
        port starts it only after the core domain has finished the transfer in
        flight, so no old acknowledge answers it.
    * - core reset during a transfer
-     - the port waits until the core domain is out of reset, then performs the
-       transfer and acknowledges it, so no transfer is acknowledged while the
-       core domain is in reset. A transfer that the core domain had performed
-       before the reset is performed again after it; the reset has cleared its
-       effect, except for table words already written into an SRAM.
+     - the transfer is performed once the core domain is out of reset, and
+       acknowledged after that. The port sees the core domain's reset state
+       through a synchronizer, so an acknowledge for an access that the core
+       domain completed just before the reset can still rise up to 3 clk_cfg
+       cycles after ``core_rst_n`` falls. Such an access is performed again
+       as the core domain leaves reset, so its effect survives the reset.
+       Table words already written into an SRAM are never cleared.
+   * - ``test_mode`` high
+     - the reset pins bypass the synchronizers, so the first pair accepted
+       after ``core_rst_n`` rises is the one on ``in_data`` at the fourth
+       rising edge of ``clk_core``
 
 Register map
 ------------

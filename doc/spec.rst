@@ -37,7 +37,10 @@ Levels and revisions
 The band takes no parameter override at the top, so every band-specific
 setting arrives through registers. Two revisions are delivered. ``base`` has
 a flat 12-bit ceiling per band. ``profile`` is the final RTL drop, in which
-the ceiling becomes ``SEGMENTS`` entries indexed by bin position. The profile
+the ceiling becomes ``SEGMENTS`` entries indexed by bin position (32 were
+planned and 16 to 48 are accepted; trial synthesis set 16, the count nearest
+the final estimate of 27,000 cells per band, as the run record
+band-profile-segments gives). The profile
 revision is a patch set in ``eco/`` applied by make to a copy of ``rtl/``, so
 the base RTL and its scripts stay as they are. Each sign-off configuration
 takes ``-D variant=base`` or ``-D variant=profile``.
@@ -218,9 +221,10 @@ run on the free clock. A root clock gate covers the rest of each band's
 datapath (E1 onward and the table load path). It is open during reset, while
 any valid bit from E0 to E12 is set and while a table write is in flight, so
 ``out_valid`` falls after the last pair and pair 0 of a burst is never lost.
-The stitcher's root gate opens from the bands' ``out_valid`` in the cycle
-before its E13 capture and stays open while its own output valid bits are
-set. Each SRAM's clock is gated by its enable inside its wrapper. Synthesis
+The stitcher's root gate opens from the bands' ``out_valid`` and ``out_sof``
+in the cycle before its E13 capture and stays open while its own output
+valid or frame start bits are set, so a lone pair 0 of an upper band, whose
+lanes leave empty, still clears its ``out_sof``. Each SRAM's clock is gated by its enable inside its wrapper. Synthesis
 adds enable gates below the root gates. The test enable of every gate is
 ``scan_en``.
 

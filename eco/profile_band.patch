@@ -4,7 +4,7 @@ diff -ruN a/rtl/band_ctrl.sv b/rtl/band_ctrl.sv
 @@ -1,4 +1,6 @@
 -module band_ctrl (
 +module band_ctrl #(
-+  parameter int SEGMENTS = 32
++  parameter int SEGMENTS = 16
 +) (
    input  logic        clk,
    input  logic        core_rst_n,
@@ -103,7 +103,7 @@ diff -ruN a/rtl/demb_band.sv b/rtl/demb_band.sv
 @@ -1,4 +1,6 @@
 -module demb_band (
 +module demb_band #(
-+  parameter int SEGMENTS = 32
++  parameter int SEGMENTS = 16
 +) (
    input  logic        clk_core,
    input  logic        core_rst_n,

@@ -5,7 +5,7 @@ diff -ruN a/rtl/demb_regs.sv b/rtl/demb_regs.sv
    input  logic [127:0] cfg_rdata
  );
  
-+  localparam int SEGMENTS = 32;
++  localparam int SEGMENTS = 16;
    localparam logic [31:0] IDENTITY = 32'h44454D42;
 -  localparam logic [31:0] REVISION = 32'h0000_0000;
 +  localparam logic [31:0] REVISION = {16'd0, 8'(SEGMENTS), 7'd0, 1'b1};

@@ -15,6 +15,8 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 SLOW_LIBS = $(foreach vt,$(VT_LIST),$(call slow_libs,$(vt)))
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
 
 # levels
@@ -68,3 +70,18 @@ BAND_CHANNEL_UM = 10
 
 # placement
 PLACE_DENSITY = 0.60
+
+# clock tree and repair
+CORNERS = slow fast
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUF = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+SETUP_MARGIN_PS = 5
+HOLD_MARGIN_PS = 10
+
+# routing
+MIN_ROUTING_LAYER = M2
+CLOCK_MIN_ROUTING_LAYER = M3
+ROUTING_ADJUSTMENT = 0.25
+FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

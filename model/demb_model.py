@@ -177,7 +177,11 @@ class Band:
         commit = cfg_req and cfg_we and cfg_addr & 0xFFF == BAND_COMMIT
         if cfg_req and cfg_we:
             self._write(cfg_addr & 0xFFF, cfg_wdata & 0xFFFFFFFF)
-        entry = self._input(in_data, in_valid, in_sof, commit)
+        entry = self._input(in_data, in_valid, in_sof)
+
+        # the band registers its request, so a commit is pending from the next cycle
+        if commit:
+            self.commit_pending = True
         reply = None
         if cfg_req:
             reply = 0 if cfg_we else self.read(cfg_addr & 0xFFF)
@@ -194,10 +198,7 @@ class Band:
             return None
         return lanes[0] | lanes[1] << 36
 
-    def _input(self, in_data, in_valid, in_sof, commit):
-        if commit:
-            self.commit_pending = True
-
+    def _input(self, in_data, in_valid, in_sof):
         # apply at a frame start, or with no frame open and E0 to E2 empty
         start = in_valid and in_sof
         quiet = not self.frame_open and not any(self.recent_reads)

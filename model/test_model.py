@@ -454,6 +454,8 @@ class BandCommit(LoadedBand):
     def frame_with_commit(self, commit_pair, ceiling=0x300):
         bench = self.bench
         bench.access(1, model.BAND_CEILING, ceiling)
+        if commit_pair < 0:
+            bench.step(cfg_req=1, cfg_we=1, cfg_addr=model.BAND_COMMIT, cfg_wdata=1)
         start = bench.cycle
         for pair in range(model.PAIRS):
             if pair == commit_pair:
@@ -467,9 +469,15 @@ class BandCommit(LoadedBand):
         self.assertEqual(len(results), 1024)
         return results
 
+    def test_commit_before_sof(self):
+        results = self.frame_with_commit(-1)
+        self.assertEqual(results[5][1], self.expected(5, ceiling=0x300))
+        self.assertEqual(results[517][1], self.expected(5, ceiling=0x300))
+
     def test_commit_with_sof(self):
         results = self.frame_with_commit(0)
-        self.assertEqual(results[5][1], self.expected(5, ceiling=0x300))
+        self.assertEqual(results[5][1], self.expected(5))
+        self.assertEqual(results[511][1], self.expected(511))
         self.assertEqual(results[517][1], self.expected(5, ceiling=0x300))
 
     def test_commit_after_sof(self):
@@ -485,7 +493,7 @@ class BandCommit(LoadedBand):
         bench.access(1, model.BAND_COEF + 6, 1)
         bench.access(1, model.BAND_COEF + 7, 2)
         self.assertEqual(bench.access(0, model.BAND_LOADED), 1)
-        results = self.frame_with_commit(0)
+        results = self.frame_with_commit(-1)
         self.assertEqual(results[3][1], self.expected(3, ceiling=0x300))
         self.assertEqual(bench.access(0, model.BAND_BSTATUS),
                          model.BSTATUS_PARTIAL | 1 << 9)

@@ -51,3 +51,6 @@ band-base-10,band,base,place_gp,-11.3,-34.0,1.4,0.10,,3968.5,44.3
 band-base-10,band,base,place_dp_before_repair,-11.6,-35.4,1.4,,,3974.0,44.4
 band-base-10,band,base,place_dp,0.0,0.0,1.4,,,3974.0,44.4
 demb-base-10,demb,base,floorplan,,,,,,848.9,3.8
+band-profile-s16,band,profile,synth,,,,,,3853.8,
+band-profile-s32,band,profile,synth,,,,,,4087.1,
+band-profile-s48,band,profile,synth,,,,,,4419.1,

@@ -59,3 +59,5 @@ reason = "scan flops are swapped in and stitched by the flow after floorplan and
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "frames_start_ns"
+to_ns = "frames_end_ns"

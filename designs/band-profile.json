@@ -1,0 +1,80 @@
+{
+  "top": "demb_band",
+  "files": [
+    "build/profile/rtl/clock_gate.sv",
+    "build/profile/rtl/sram_256x64.sv",
+    "build/profile/rtl/band_input.sv",
+    "build/profile/rtl/band_table.sv",
+    "build/profile/rtl/band_limiter.sv",
+    "build/profile/rtl/band_cmul.sv",
+    "build/profile/rtl/band_ctrl.sv",
+    "build/profile/rtl/demb_band.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "demb_tb",
+    "files": [
+      "build/profile/rtl/sync_2ff.sv",
+      "build/profile/rtl/sram_32x46.sv",
+      "build/profile/rtl/demb_rst.sv",
+      "build/profile/rtl/demb_regport.sv",
+      "build/profile/rtl/demb_regs.sv",
+      "build/profile/rtl/demb_merge.sv",
+      "build/profile/rtl/demb_stitch.sv",
+      "build/profile/rtl/demb.sv",
+      "tb/demb_ref_pkg.sv",
+      "tb/demb_stim_pkg.sv",
+      "tb/demb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_band0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=commit",
+      "+test=limiter",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regs",
+      "+test=profile",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/demb_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/band_func.sdc",
+      "constraints/band_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

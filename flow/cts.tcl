@@ -1,0 +1,69 @@
+set stage_dir $::env(STAGE_DIR)
+set report $::env(REPORT_DIR)/4_cts.rpt
+
+read_db $stage_dir/3_3_place_dp.odb
+source flow/corners.tcl
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/report.tcl
+source flow/report_corners.tcl
+
+# clock wires are estimated on the layer that carries the trunk
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# The tree builder puts macro clock pins on a tree of their own, which clocks
+# the SRAMs well before the registers. They are taken off before the tree and
+# put back on the gated net of their wrapper, which the tree reaches at the
+# registers' arrival.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# The balancing loads are left out, because with two corners loaded the
+# builder picks an inverter that it cannot find in the database (CTS-0118).
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+foreach {pin net} $sram_clocks {
+  $pin connect $net
+}
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage $report "clock tree"
+report_corners $report
+report_clock_insertion $report
+
+# repair at both corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# the top's registers against each band's pin arrival plus its insertion
+if {$::env(BLOCK_VIEWS) ne ""} {
+  source scripts/clock_report.tcl
+  clock_report $::env(REPORT_DIR)/4_cts_clock.rpt {slow SS fast FF} $::env(BLOCK_VIEWS) 20
+}
+
+# report
+report_stage $report "timing repair" a
+report_corners $report
+report_clock_insertion $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+
+write_db $stage_dir/4_cts.odb

@@ -1,0 +1,14 @@
+set stage_dir $::env(STAGE_DIR)
+set report $::env(REPORT_DIR)/5_2_route.rpt
+
+read_db $stage_dir/5_1_grt.odb
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER) \
+  -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+set handle [open $report w]
+puts $handle "detailed route"
+puts $handle [format "drc_count      %d" [detailed_route_num_drvs]]
+close $handle
+
+write_db $stage_dir/5_2_route.odb

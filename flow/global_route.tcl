@@ -1,0 +1,47 @@
+set stage_dir $::env(STAGE_DIR)
+set report $::env(REPORT_DIR)/5_1_grt.rpt
+set top_layer $::env(TOP_LAYER)
+
+read_db $stage_dir/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/report.tcl
+source flow/report_corners.tcl
+
+# layers and capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(ROUTING_ADJUSTMENT)
+
+pin_access
+global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage $report "global route"
+report_corners $report
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+
+# antennas
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_antennas
+}
+
+# report
+report_stage $report "timing repair" a
+report_corners $report
+report_clock_insertion $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+
+write_db $stage_dir/5_1_grt.odb
