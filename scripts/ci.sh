@@ -1,13 +1,11 @@
 #!/usr/bin/env bash
-# ci steps, each judged by its exit status
+# ci steps, each judged by its exit status; three groups run side by side
 set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-passed=0
-failed=0
-failures=()
 mkdir -p build/ci
+rm -f build/ci/*.status
 
 step() {
   local name=$1
@@ -15,30 +13,59 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name $((SECONDS - start))" > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -30 "$log"
+    echo "FAIL $name $((SECONDS - start))" > "build/ci/$name.status"
   fi
-  grep -E "^(SIGNOFF|FIGURE|BENCH)" "$log" | tail -5 || true
 }
 
-# reference model
-step model python3 model/test_model.py
+# group 1: model, proof, the band's bench and mutants
+group_band() {
+  step model python3 model/test_model.py
+  step proof sh formal/run_proof.sh
+  step signoff-band signoff run signoff/band.toml -j "$threads" \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff-band
+}
 
-# lock, design, bench and mutants at both levels
-step signoff-band signoff run signoff/band.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-band
-step signoff-demb signoff run signoff/demb.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-demb
+# group 2: the top's bench and mutants, then the profile revision's bench
+group_demb() {
+  step signoff-demb signoff run signoff/demb.toml -j "$threads" \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff-demb
+  step profile-rtl make profile-rtl
+  step signoff-demb-profile signoff run signoff/demb.toml -D variant=profile \
+    -D design=designs/demb-profile.json -j "$threads" --only lock,design,bench \
+    --out build/ci/signoff-demb-profile
+}
 
-# flow through global placement, with its own checks
-step flow make ci-flow THREADS="$threads"
+# group 3: flow through global placement, its checks, and early sign-off
+group_flow() {
+  step flow make ci-flow THREADS="$threads"
+  step floorplan-check-fault make check-floorplan-fault THREADS="$threads"
+  step early-band signoff run signoff/band.toml -j "$threads" \
+    --early build/band-base/3_2_scan.odb --out build/ci/early-band
+  step early-demb signoff run signoff/demb.toml -j "$threads" \
+    --early build/demb-base/1_synth.v --out build/ci/early-demb
+}
 
-# constraints and taps before routing
-step early-band signoff run signoff/band.toml -j "$threads" --early build/band-base/3_2_scan.odb --out build/ci/early-band
-step early-demb signoff run signoff/demb.toml -j "$threads" --early build/demb-base/1_synth.v --out build/ci/early-demb
+group_band &
+group_demb &
+group_flow &
+wait
+
+passed=0
+failed=0
+for name in model proof signoff-band signoff-demb profile-rtl signoff-demb-profile \
+            flow floorplan-check-fault early-band early-demb; do
+  read -r verdict _ seconds < "build/ci/$name.status" || verdict=FAIL
+  echo "$verdict $name (${seconds:-?} s)"
+  grep -hE "^(PASS|FAIL) |^SIGNOFF|^figures|[0-9]+ passed, [0-9]+ failed$" "build/ci/$name.log" 2>/dev/null | sed 's/^/    /' | tail -12
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+done
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
