@@ -56,6 +56,11 @@ load_ff = 10
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
 
+# the top's edge RAMs, for the band's bench, which runs inside the top
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/sim/fakeram_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
