@@ -42,11 +42,11 @@ $(1)_FLOORPLAN_SET = $$($(1)_VIEWS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) \
 	PLACE_REPAIR_GROWTH=$(PLACE_REPAIR_GROWTH) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
 	SRAM_CHANNEL_UM=$(SRAM_CHANNEL_UM) SRAM_HALO_UM=$(SRAM_HALO_UM) TAP_CELL=$(TAP_CELL) \
 	TAP_DISTANCE_UM=$(TAP_DISTANCE_UM) PIN_LAYER_EW=$(PIN_LAYER_EW) PIN_LAYER_NS=$(PIN_LAYER_NS) \
-	BAND_CHANNEL_UM=$(BAND_CHANNEL_UM) $$(if $$(filter demb,$(1)),BAND_LEF=$$(band_BUILD)/views/demb_band.lef)
+	BAND_CHANNEL_UM=$(BAND_CHANNEL_UM) BAND_DIE_UM="$(BAND_DIE_UM_$(VARIANT))" $$(if $$(filter demb,$(1)),BAND_LEF=$$(band_BUILD)/views/demb_band.lef)
 
 $(1)_SCAN_SET = PRIMARY_TAG=$(PRIMARY_TAG) SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" ASYNC_PORTS="$$($(1)_ASYNC_PORTS)"
 
-$(1)_PLACE_SET = $$($(1)_VIEWS_SET) SDC_FILE=constraints/$(1)_func.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+$(1)_PLACE_SET = $$($(1)_VIEWS_SET) SDC_FILE=constraints/$(1)_flow.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)
 
 # the top times each band by its own views, one per corner
@@ -55,6 +55,7 @@ $(1)_CTS_SET = $$($(1)_PLACE_SET) CORNERS="$(CORNERS)" BLOCK_VIEWS=$$($(1)_BLOCK
 	LIB_FILES_SLOW="$(SLOW_LIBS) $$(addsuffix _SS.lib,$$($(1)_BLOCK_VIEWS))" \
 	LIB_FILES_FAST="$(FAST_LIBS) $$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS))" \
 	CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUF_LIST="$(CTS_BUF_LIST)" \
+	CLOCK_BALANCE_CELL=$(CLOCK_BALANCE_CELL) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
 
 $(1)_ROUTE_SET = $$($(1)_CTS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
@@ -94,7 +95,7 @@ $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/stamps/2_floorplan
 # global placement
 $$($(1)_BUILD)/stamps/3_1_place_gp: $$($(1)_BUILD)/2_floorplan.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_PLACE_SET)' -- $$< \
-		flow/load.tcl flow/place_gp.tcl flow/report.tcl constraints/$(1)_func.sdc
+		flow/load.tcl flow/place_gp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/3_1_place_gp.odb: $$($(1)_BUILD)/stamps/3_1_place_gp
 	@echo "== $(1) global placement"
@@ -113,7 +114,7 @@ $$($(1)_BUILD)/3_2_scan.odb: $$($(1)_BUILD)/stamps/3_2_scan
 # detailed placement and timing at placement
 $$($(1)_BUILD)/stamps/3_3_place_dp: $$($(1)_BUILD)/3_2_scan.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_PLACE_SET)' -- $$< \
-		flow/load.tcl flow/place_dp.tcl flow/report.tcl constraints/$(1)_func.sdc
+		flow/load.tcl flow/place_dp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 	@echo "== $(1) detailed placement"
@@ -124,8 +125,8 @@ $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(addsuffix _SS.lib,$$($(1)_BLOCK_VIEWS)) \
 		$$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS)) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		constraints/$(1)_func.sdc
+		flow/corners.tcl flow/cts.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 	@echo "== $(1) clock tree"
@@ -135,7 +136,7 @@ $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 # global route, repair on its parasitics, antennas
 $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ROUTE_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/global_route.tcl flow/report.tcl flow/report_corners.tcl constraints/$(1)_func.sdc
+		flow/corners.tcl flow/global_route.tcl flow/report.tcl flow/report_corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/5_1_grt.odb: $$($(1)_BUILD)/stamps/5_1_grt
 	@echo "== $(1) global route"
@@ -152,11 +153,22 @@ $$($(1)_BUILD)/5_2_route.odb: $$($(1)_BUILD)/stamps/5_2_route
 	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl,$$($(1)_BUILD)/logs/5_2_route.log)
 	@cat $$($(1)_BUILD)/reports/5_2_route.rpt
 
+# hold ECO on the extracted routed database
+$$($(1)_BUILD)/stamps/5_3_eco: $$($(1)_BUILD)/5_2_route.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ROUTE_SET)' -- $$(filter-out FORCE,$$^) \
+		flow/corners.tcl flow/eco.tcl flow/report.tcl flow/report_corners.tcl \
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+
+$$($(1)_BUILD)/5_3_eco.odb: $$($(1)_BUILD)/stamps/5_3_eco
+	@echo "== $(1) hold ECO"
+	@$$(call run,$$($(1)_ENV) $(OPENROAD) flow/eco.tcl,$$($(1)_BUILD)/logs/5_3_eco.log)
+	@grep -E '^(routed, extracted|eco.*|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/5_3_eco.rpt
+
 # fill, final database, extraction and final timing
-$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/5_2_route.odb FORCE
+$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/5_3_eco.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_FINAL_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/final.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		constraints/$(1)_func.sdc
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/stamps/6_final
 	@echo "== $(1) fill and final timing"
@@ -195,7 +207,7 @@ $(band_VIEWS)/demb_band.lef: $(band_BUILD)/6_final.odb flow/abstract.tcl
 
 $(band_VIEWS)/demb_band_%.lib: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef flow/views.tcl constraints/band_func.sdc
 	@echo "== band timing view $*"
-	@$(call run,$(band_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(view_libs_$*)" $(OPENROAD) flow/views.tcl,$(band_BUILD)/logs/views_$*.log)
+	@$(call run,$(band_ENV) VIEW_SDC_FILE=constraints/band_func.sdc VIEW_CORNER=$* VIEW_LIB_FILES="$(view_libs_$*)" $(OPENROAD) flow/views.tcl,$(band_BUILD)/logs/views_$*.log)
 
 $(band_BUILD)/band.png: $(band_BUILD)/6_final.odb flow/picture.py
 	@$(call run,$(OPENROAD_PY) flow/picture.py $< $@,$(band_BUILD)/logs/picture.log)

@@ -5,19 +5,22 @@ set failures {}
 read_db $stage_dir/3_2_scan.odb
 source flow/load.tcl
 
-# A name in the SDC that matches nothing only warns in OpenSTA, so the
-# warnings of the SDC read are counted.
+# The sign-off func constraints, not the flow's, whose scan enable is free
+# and so leaves the scan enable pins unconstrained. A name in the SDC that
+# matches nothing only warns in OpenSTA, so the warnings of the SDC read are
+# counted.
+set sdc_file constraints/$::env(LEVEL)_func.sdc
 set unmatched 0
 rename ::sta::sta_warn ::sta::sta_warn_counted
 proc ::sta::sta_warn {id message} {
   incr ::unmatched
   ::sta::sta_warn_counted $id $message
 }
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc_file
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_counted ::sta::sta_warn
 if {$unmatched} {
-  lappend failures "sdc: $unmatched warnings while reading $::env(SDC_FILE)"
+  lappend failures "sdc: $unmatched warnings while reading $sdc_file"
 }
 
 # unconstrained endpoints and other setup faults

@@ -62,6 +62,14 @@ foreach {gate branch} $sram_gates {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# the bands' targets brought to the top's registers before any repair
+if {$::env(BLOCK_VIEWS) ne ""} {
+  source flow/balance.tcl
+  balance_bands $::env(BLOCK_VIEWS) $::env(CLOCK_BALANCE_CELL) 10 8 $::env(REPORT_DIR)/4_cts_balance.rpt
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
 report_stage $report "clock tree"
 report_corners $report
 report_clock_insertion $report

@@ -76,7 +76,10 @@ tap_fraction = 0.01
 
 
 def band_outline():
-    """Die 2:1, long side east-west, from the free area the cells need."""
+    """Die 2:1, long side east-west: the set outline, or from the free area the cells need."""
+    if env.get("BAND_DIE_UM", "").strip():
+        width, height = (float(v) for v in env["BAND_DIE_UM"].split())
+        return width, height
     free_area = placed_area * (1 + tap_fraction) / placed_util
     core_area = free_area + macro_area
     # (2h - 2m)(h - 2m) = core area, with h the die height

@@ -31,12 +31,10 @@ if {$incremental} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-# At the top, hold misses of about 200 ps come from registers clocked late
-# against the bands, and repair did not finish in 30 minutes on them, so the
-# top's hold is left to the clock tree's balance.
-if {$incremental} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
-}
+# At the top, hold misses of about 200 ps came from registers clocked late
+# against the bands, and repair did not finish in 30 minutes on them
+# (demb-base-11); the tree step now balances the bands (flow/balance.tcl).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 detailed_placement
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt

@@ -67,6 +67,10 @@ TAP_DISTANCE_UM = 25
 PIN_LAYER_EW = M4
 PIN_LAYER_NS = M5
 BAND_CHANNEL_UM = 10
+# The base band's die from the outline proposed at RTL freeze (doc/spec.rst,
+# Outline at RTL freeze): 51% as the plan defines it on the routed band-base-11
+# cells. Without a setting the die is sized from the synthesized cells.
+BAND_DIE_UM_base = 153.36 76.68
 
 # placement
 PLACE_DENSITY = 0.60
@@ -78,6 +82,8 @@ CTS_ROOT_BUF = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 SETUP_MARGIN_PS = 5
 HOLD_MARGIN_PS = 10
+# delay buffer in front of a band's clock pin at the top (flow/balance.tcl)
+CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 
 # routing
 MIN_ROUTING_LAYER = M2

@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 rename set_driving_cell set_driving_cell_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(VIEW_SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_sdc set_driving_cell
 

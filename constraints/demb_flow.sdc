@@ -1,0 +1,8 @@
+# Flow constraints of the demb level: the functional constraints with the
+# scan enable and test mode left free. Under case analysis the scan enable
+# net is a constant to the repair commands, so its slew is never repaired
+# and shift paths get no hold repair; left free, both are repaired. The
+# sign-off modes (func and shift) hold both ports by case analysis.
+source constraints/demb_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
