@@ -16,7 +16,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/report.tcl
 source flow/report_corners.tcl
 
+# as in the final stage: one extraction, read back for each corner, since
+# the extraction alone annotates one corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/5_3_eco_in.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/5_3_eco_in.spef
+}
 report_stage $report "routed, extracted"
 report_corners $report
 
@@ -48,17 +54,20 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
 }
 
-# every net on a new, resized or moved cell loses its wires and is routed again
+# The nets on new and resized cells are counted for the report. Routing only
+# those again, in this session, left 711,339 router violations and then a
+# crash on a port net (checkConnectivity break), so every signal net loses
+# its wires and the router starts afresh from the updated guides.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -68,19 +77,19 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 global_connect
 detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 set handle [open $report a]
 puts $handle "eco"
 puts $handle [format "changed_cells  %d" [llength $changed]]
-puts $handle [format "rerouted_nets  %d" [dict size $nets]]
+puts $handle [format "changed_nets   %d" [dict size $nets]]
 puts $handle [format "drc_count      %d" [detailed_route_num_drvs]]
 close $handle
 
