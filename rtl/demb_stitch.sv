@@ -17,7 +17,10 @@ module demb_stitch (
   logic [3:0] frame_start;
   logic [3:0][9:0] pair_count;
   logic [3:0][9:0] next_count;
+  // kept, so that synthesis cannot fold the late select into the carry chain
+  (* keep *) logic [3:0][9:0] count_plus_one;
   logic [3:0][9:0] frame_number;
+  (* keep *) logic [3:0][9:0] frame_plus_one;
   logic [3:0][9:0] current_frame;
   logic [3:1][4:0] pair_index;
   logic [3:1] edge_pair;
@@ -43,9 +46,14 @@ module demb_stitch (
   );
 
   // pair counts and frame numbers
+  // The increments come from the registers alone, and the band's late
+  // valid and start bits only select: as carry inputs they missed setup by
+  // 194 ps at the slow corner behind the band's clock-to-output.
   for (genvar b = 0; b < 4; b++) begin : band
-    assign next_count[b] = frame_start[b] ? 10'd1 : pair_count[b] + {9'd0, band_valid[b]};
-    assign current_frame[b] = frame_number[b] + {9'd0, frame_start[b]};
+    assign count_plus_one[b] = pair_count[b] + 10'd1;
+    assign frame_plus_one[b] = frame_number[b] + 10'd1;
+    assign next_count[b] = frame_start[b] ? 10'd1 : (band_valid[b] ? count_plus_one[b] : pair_count[b]);
+    assign current_frame[b] = frame_start[b] ? frame_plus_one[b] : frame_number[b];
   end
 
   // upper bands' pairs 0 to 31
