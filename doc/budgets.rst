@@ -52,7 +52,12 @@ are at SS (LVT, 0.63 V, 100 C): a BUFx4 driving 100 um of M5 takes about
 In shift mode every port has 4 ns each way on a 10 ns clock, as at the top.
 The scan ports carry data only in shift mode. In functional mode they are
 timed on the configuration budget (350 ps in, 370 ps out), so that every
-endpoint stays constrained. The numbers stand in
+endpoint stays constrained. At the top, the scan ports of chains 0 to 2 and
+4 to 27 are timed in functional mode on 100 ps each way, since the chip holds
+them static there: on the band ports' 400 and 445 ps, the south-edge scan
+inputs missed the bands' scan pins at the north edge by up to 152 ps after
+the top's clock tree (demb-base-12). Chain 3 keeps the register port's
+budget. The numbers stand in
 ``constraints/band_func.sdc`` and are copied into the band's sign-off
 configuration.
 

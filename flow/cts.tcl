@@ -18,11 +18,32 @@ estimate_parasitics -placement
 # nearest leaf net of the branch that fed them once the tree is built. With
 # hardened blocks on the net, the builder gives the registers a tree of their
 # own, named after the net with _regs added, which may have no leaf level.
+# Placement left some gates up to 42 um from their SRAM's clock pin, and the
+# ICGx1 then drove the SRAM clock with 511 ps of slew at SS against 320
+# (band-base-12), so each gate is first moved beside its SRAM's clock pin,
+# outside the halo; the repair step's detailed placement makes it legal.
+# Beside the pin, an ICGx1 still gave 385 ps of slew into the 25 fF clock
+# pin of an edge SRAM at the top, so the gate is also swapped for the
+# stronger SRAM_GATE_CELL.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(SRAM_HALO_UM) * $dbu)}]
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
-    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set clock_pin [$inst findITerm clk]
+    set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+    lassign [$clock_pin getAvgXY] found x y
+    set ram [$inst getBBox]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    if {abs($x - [$ram xMin]) < abs($x - [$ram xMax])} {
+      set gate_x [expr {[$ram xMin] - $halo - $width - $dbu / 5}]
+    } else {
+      set gate_x [expr {[$ram xMax] + $halo + $dbu / 5}]
+    }
+    $gate setLocation $gate_x [expr {$y - $height / 2}]
     set pin [$gate findITerm CLK]
     lappend sram_gates $gate [[$pin getNet] getName]
     $pin disconnect
@@ -66,6 +87,7 @@ estimate_parasitics -placement
 # the bands' targets brought to the top's registers before any repair
 if {$::env(BLOCK_VIEWS) ne ""} {
   source flow/balance.tcl
+  hang_gates_on_tree $sram_gates $::env(REPORT_DIR)/4_cts_gates.rpt
   balance_bands $::env(BLOCK_VIEWS) $::env(CLOCK_BALANCE_CELL) 10 8 $::env(REPORT_DIR)/4_cts_balance.rpt
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement

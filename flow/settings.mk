@@ -82,6 +82,8 @@ CTS_ROOT_BUF = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 SETUP_MARGIN_PS = 5
 HOLD_MARGIN_PS = 10
+# each SRAM's own enable gate, sized for the SRAM's 25 fF clock pin
+SRAM_GATE_CELL = ICGx4_ASAP7_75t_R
 # delay buffer in front of a band's clock pin at the top (flow/balance.tcl)
 CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 

@@ -19,16 +19,17 @@ sdc = ["constraints/demb_func.sdc"]
 name = "shift"
 sdc = ["constraints/demb_shift.sdc"]
 
-# scan ports carry data only in shift; in func they keep the east edge's budgets
+# scan ports carry data only in shift; in func the chip holds them static,
+# and they are timed on 100 ps each way
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "fakeram_32x46"
