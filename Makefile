@@ -326,8 +326,9 @@ flat-timing-fault: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
 	  echo "flat timing passed a band without parasitics"; exit 1; \
 	else tail -3 build/flat/fault.log; echo "flat timing rejects a band without parasitics, as it must"; fi
 
-idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef
+idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
 	@THREADS=$(THREADS) bash scripts/idle_power.sh band
+	@THREADS=$(THREADS) bash scripts/idle_power.sh demb
 
 idle-power-fault: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef
 	@mkdir -p build/power

@@ -16,7 +16,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 if {$top_layer eq "M7"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+  # The four bands draw 44 mW each through M7: at a 10.8 um pitch the top
+  # dropped 2.69% at u_band3 against 1.2% (demb-base-11), so the pitch is
+  # halved to double the M7 to M6 connections over each band.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
   # the default via array breaks the V6 spacing rule
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }

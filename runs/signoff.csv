@@ -5,15 +5,15 @@ band-base,bench_frames_start_ns,288538
 band-base,bench_idle_end_ns,291677
 band-base,bench_idle_start_ns,289009
 band-base,bench_latency_cycles,14
-band-base,cell_area_um2,4229.91
-band-base,core_area_um2,11759.1
-band-base,die_area_um2,12261.8
+band-base,cell_area_um2,4230.33
+band-base,core_area_um2,11267.4
+band-base,die_area_um2,11759.6
 band-base,excepted_endpoints,0
 band-base,exceptions,4
-band-base,hold_slack_ns,-0.014309
+band-base,hold_slack_ns,0.00759
 band-base,period_ns,0.889
-band-base,power_mw,43.9827
-band-base,setup_slack_ns,0.036797
+band-base,power_mw,43.8222
+band-base,setup_slack_ns,0.006766
 band-base,synth_cells,27465
 band-base,timed_endpoints,13034
-band-base,wire_length_um,143104
+band-base,wire_length_um,138940
