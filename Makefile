@@ -178,9 +178,9 @@ $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/stamps/6_final
 $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb
 
 # layout: the kit's cells, and at the top the routed band, as instances
-$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/stream.py $$(if $$(filter demb,$(1)),$$(band_BUILD)/6_final.gds)
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def flow/stream.py $$(if $$(filter demb,$(1)),$$(band_BUILD)/6_final.gds)
 	@echo "== $(1) stream"
-	@$$(call run,$(PYTHON_EXE) flow/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $$< $$@ $$($(1)_DESIGN) \
+	@$$(call run,$(PYTHON_EXE) flow/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $$($(1)_BUILD)/6_final.def $$@ $$($(1)_DESIGN) \
 		-- $(TECH_LEF) $(SC_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef) \
 		$$(if $$(filter demb,$(1)),$$(band_BUILD)/views/demb_band.lef) \
 		-- $(CELL_GDS) $$(if $$(filter demb,$(1)),$$(band_BUILD)/6_final.gds),$$($(1)_BUILD)/logs/6_stream.log)

@@ -294,6 +294,18 @@ limit. The figures come from ``scripts/outline.py`` on the routed band and
 the top's floorplan. The profile revision, with about 6% more cells at
 synthesis, is expected near 54% in this outline.
 
+Outline as applied
+~~~~~~~~~~~~~~~~~~
+
+The base band is built in the proposed die (``BAND_DIE_UM_base`` in the flow
+settings; the profile revision is still sized from its own cells). The
+routed band reads 50.7% in it (run band-base-13: 4,289.9 um2 of cells and
+taps; ``scripts/check_levels.py``, window 50 to 52%). The top's floorplan,
+which snaps each band's origin to the 2.16 um macro grid, came out at
+200.88 x 356.40 um (71,593.6 um2) with 11.88 um channels, not the proposed
+199.80 x 352.08 um with 10.26 um: the proposal had not applied that grid to
+the band pitch. 11.88 um stays within the 12 um limit.
+
 Top
 ~~~
 

@@ -6,6 +6,9 @@
 # target is within the step of the top's registers' mean at both corners.
 # A band whose target lies late is only reported: the top's registers cannot
 # be made later here without moving every other band.
+# The buffer and its net take different names: insert_buffer appends the same
+# number to both, and an instance and a net of one name broke every netlist
+# reader of sign-off and left the nets without parasitics (demb-base-13).
 # usage: balance_bands VIEW_PREFIX BUFFER_CELL TOLERANCE_PS MAX_BUFFERS REPORT
 
 source scripts/clock_report.tcl
@@ -63,7 +66,7 @@ proc balance_bands {view_prefix buffer_cell tolerance max_buffers report} {
       set tag [string map {/ _} $name]
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/clk_core] \
         -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkbal_${tag}_$count -net_name clkbal_${tag}_$count
+        -buffer_name clkbal_buf_${tag}_$count -net_name clkbal_net_${tag}_$count
     }
   }
   set misses 0
