@@ -17,3 +17,22 @@ band-base,setup_slack_ns,0.006766
 band-base,synth_cells,27465
 band-base,timed_endpoints,13034
 band-base,wire_length_um,138940
+demb-base,bench_bins_per_cycle,8
+demb-base,bench_frames_end_ns,293106
+demb-base,bench_frames_start_ns,288538
+demb-base,bench_idle_end_ns,291677
+demb-base,bench_idle_start_ns,289009
+demb-base,bench_latency_cycles,14
+demb-base,cell_area_um2,836.236
+demb-base,core_area_um2,70394.6
+demb-base,die_area_um2,71593.6
+demb-base,excepted_endpoints,348
+demb-base,exceptions,16
+demb-base,hold_slack_ns,0.009681
+demb-base,max_delays_ns,10.889
+demb-base,period_ns,0.889
+demb-base,power_mw,192.311
+demb-base,setup_slack_ns,-0.021372
+demb-base,synth_cells,4750
+demb-base,timed_endpoints,5212
+demb-base,wire_length_um,119175

@@ -56,3 +56,16 @@ band-profile-s32,band,profile,synth,,,,,,4087.1,
 band-profile-s48,band,profile,synth,,,,,,4419.1,
 band-base-11,band,base,final,0.0,0.0,-14.3,0,0,4290.4,47.9
 demb-base-11,demb,base,final,-236.5,-6009.2,-197.4,0,0,1090.0,4.9
+band-base-12,band,base,cts,-24.0,-24.0,-37.8,,,4293.6,50.8
+band-base-12,band,base,grt,0.0,0.0,9.3,0,,4313.3,51.0
+band-base-12,band,base,eco_extracted,0.0,0.0,-9.3,,0,4313.3,51.0
+band-base-12,band,base,final,0.0,0.0,7.1,0,0,4328.4,51.2
+band-base-13,band,base,cts,-24.0,-24.0,-7.6,,,4256.5,50.3
+band-base-13,band,base,grt,0.0,0.0,9.4,0,,4272.4,50.5
+band-base-13,band,base,eco_extracted,0.0,0.0,-14.1,,0,4272.4,50.5
+band-base-13,band,base,final,0.0,0.0,7.5,0,0,4289.9,50.7
+demb-base-13,demb,base,final,-1.2,-3.1,7.4,0,0,1017.3,4.4
+demb-base-14,demb,base,cts,0.0,0.0,9.8,,,1013.1,4.4
+demb-base-14,demb,base,grt,0.0,0.0,9.8,0,,1023.3,4.5
+demb-base-14,demb,base,eco_extracted,-18.5,-18.8,-14.1,,0,1023.3,4.5
+demb-base-14,demb,base,final,-21.4,-24.2,7.0,0,0,1029.0,4.5

@@ -118,13 +118,6 @@ foreach line [split $text \n] {
   } elseif {[regexp {^ (\S+)} $line -> pin] && $kind ne ""} {
     set level top
     regexp {^(u_band\d)/} $pin -> level
-    # A driver pin on no net has no wire to annotate: such cells (buffers
-    # whose output the netlist leaves open) are counted apart, not as misses.
-    set found [get_pins -quiet $pin]
-    if {[llength $found] && ![llength [get_nets -quiet -of_objects $found]]} {
-      dict incr missing "$level open"
-      continue
-    }
     dict incr missing "$level $kind"
   }
 }
@@ -169,8 +162,6 @@ foreach {delay check} {max setup min hold} {
 
 # parasitic annotation
 foreach level [concat top $bands] {
-  set open_outputs [expr {[dict exists $missing "$level open"] ? [dict get $missing "$level open"] : 0}]
-  figure open_output_drivers_$level $open_outputs
   set unannotated [expr {[dict exists $missing "$level unannotated"] ? [dict get $missing "$level unannotated"] : 0}]
   set partial [expr {[dict exists $missing "$level partial"] ? [dict get $missing "$level partial"] : 0}]
   figure unannotated_drivers_$level $unannotated

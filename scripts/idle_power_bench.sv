@@ -26,6 +26,11 @@ module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
   assign GCLK = CLK & open;
 endmodule
 
+// the SRAM enable gates, the same function in a stronger drive
+module ICGx4_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
 // The dump starts at +dump_from_ns= so that the table loads before the
 // window stay out of the file. Verilator dumps the whole design whatever
 // scope is named, and read_vcd -scope picks the level out.

@@ -14,68 +14,74 @@ position.
 
 ![routed band](doc/images/band_routed.png)
 
-The routed base band (156.6 x 78.3 um): the four 256x64 table SRAMs along the
-north edge, each bank's pair facing across a channel, with the logic below
-and the ports on the west and east edges (run band-base-11).
+The routed base band (153.36 x 76.68 um, the outline proposed at RTL
+freeze): the four 256x64 table SRAMs along the north edge, each bank's pair
+facing across a channel with its enable gates beside the SRAMs' clock pins,
+the logic below and the ports on the west and east edges (run band-base-13).
+The routed top is in `doc/images/demb_routed.png` (run demb-base-14).
 
-**The design is not signed off.** The base band is routed, streamed and
-abstracted, and its full sign-off run fails on hold, clock slew, port skew,
-the scan enable tree and IR drop. The top is routed on the band's views with
-no router violation and streamed (demb-base-11, `doc/images/demb_routed.png`),
-but misses setup by 236.5 ps and hold by 197.4 ps, because its registers are
-clocked late against the bands; its full sign-off run is not finished. Every open item is listed in `signoff/pending`.
+**The design is not signed off.** Both levels of the base revision are
+routed, streamed and put through a full sign-off run in func and shift mode.
+The band's run (band-base-13) ends SIGNOFF OPEN: 25 checks pass, setup and
+hold among them, and port skew, clock slew, one scan enable pin and IR drop
+are open. The top's run (demb-base-14) passes hold, LVS, DRC, routing,
+equivalence and the gate-level bench, and misses setup by 21.4 ps at SS on
+three clock-gate enables, with port skew, slew and IR drop open. Every open
+item is listed in `signoff/pending`.
 
-**RTL freeze** is declared at commit ae08d43, whose change holds a register
-replay until the early core reset is released (design review B1, found by
-the bench's `replay` run). The band's routed runs called for no further RTL
-change. From here on, an RTL change needs a reason from a report, a review
-or a failing test, given in its commit message.
+**RTL freeze** was declared at commit ae08d43. One RTL change followed, with
+its reason from a report: commit 731385b makes the stitcher's band valid and
+start bits select between increments computed from the registers, since as
+carry inputs they missed setup by 194 ps after the top's clock tree. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 cycles | bench `+test=workload` | 20a4fb9 |
-| throughput, input bins accepted per cycle | 8 | 8.0 | bench `+test=workload` | 20a4fb9 |
-| band clk_core setup at SS, routed and extracted | 0 ps | +36.8 ps | band-base-11 | 594469e |
-| band hold at SS and FF, routed | 0 ps | -14.3 ps and -10.5 ps | band-base-11 | 594469e |
-| band DRC, LVS, routing, equivalence, gate-level bench | clean | pass | band-base-11 sign-off | 594469e |
-| band IR drop | at most 0.8% | 2.77% (VSS) | band-base-11 sign-off | 594469e |
-| band clock pin slew at TT | at most 60 ps | 88 ps | band-base-11 sign-off | 594469e |
-| band full-load power, workload window | | 43.98 mW | band-base-11 sign-off | 594469e |
-| band idle standard-cell power against full load | under 15% | 1.0% (activity read on flops only, the rest propagated) | `scripts/idle_power.sh band` on band-base-11 | 594469e |
+| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 cycles | bench `+test=workload` | 731385b |
+| throughput, input bins accepted per cycle | 8 | 8.0 | bench `+test=workload` | 731385b |
+| band setup and hold at SS and FF, routed and extracted (sign-off) | 0 ps | +6.8 ps and +7.6 ps | band-base-13 | f6fc085 |
+| band DRC, LVS, routing, equivalence, gate-level bench, crossings | clean | pass | band-base-13 sign-off | f6fc085 |
+| band port skew at SS | at most 44.45 ps | 68.7 ps | band-base-13 sign-off | f6fc085 |
+| band clock pin slew at TT | at most 60 ps | 98.0 ps | band-base-13 sign-off | f6fc085 |
+| band IR drop | at most 0.8% | 2.22% (VSS), 0.82% (VDD) | band-base-13 sign-off | f6fc085 |
+| band full-load power, workload window | | 43.82 mW | band-base-13 sign-off | f6fc085 |
+| top setup at SS, routed and extracted (sign-off) | 0 ps | -21.4 ps (3 endpoints) | demb-base-14 | 00260f5 |
+| top hold at SS and FF (sign-off) | 0 ps | met | demb-base-14 | 00260f5 |
+| top DRC, LVS, routing, equivalence, gate-level bench | clean | pass | demb-base-14 sign-off | 00260f5 |
+| top IR drop, each band at 44.0 mW | at most 1.2% | 1.39% (VDD) | demb-base-14 sign-off | 00260f5 |
 | band cells at first synthesis | estimate 25,000 | 27,465 | band-base-10 | b904c37 |
 | profile band cells, SEGMENTS 16 | estimate 27,000 | 29,223 | band-profile-segments | 20a4fb9 |
-| top's own cells at synthesis | estimate 10,000 | 4,737 | demb-base-10 | b904c37 |
-| band utilization, routed | 51% | 47.9% (outline proposed: 50.7%) | band-base-11 | 594469e |
-| SLVT share of cells, band | at most 28% | 18.9% routed | band-base-11 | 594469e |
-| SLVT share of cells, top | at most 28% | 0% at floorplan | demb-base-10 | b904c37 |
-| band outline | 2:1, long side east-west | 156.60 x 78.30 um die | band-base-11 | 594469e |
-| top channels between bands | at most 12 um | 10.26 um | demb-base-10 | b904c37 |
-| top registers against each band's pin arrival plus insertion | within 20 ps | 41 to 90 ps late | top clock tree (`4_cts_clock.rpt`) | this commit |
-| bench coverage, lines and branches | 90% | 100% and 100% (demb and band) | signoff coverage | this commit |
-| mutants caught, all modules and control, demb | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants | this commit |
-| mutants caught, all modules and control, band | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants | this commit |
-| scan shift through every band chain, routed netlist | 6 of 6 | 6 of 6 (a broken chain is caught) | `scripts/scan_shift.sh band` | this commit |
-| control outputs after reset, four-state | no X or Z | none | `scripts/xcheck.sh` | this commit |
+| top's own cells at synthesis | estimate 10,000 | 4,741 | demb-base-14 | 731385b |
+| band utilization, routed | 51% | 50.7% | band-base-13 | f6fc085 |
+| SLVT share of cells, band and top | at most 28% | 18.8% and 1.0% routed | band-base-13, demb-base-14 | 00260f5 |
+| band outline | 2:1, long side east-west | 153.36 x 76.68 um die | band-base-13 | f6fc085 |
+| top channels between bands | at most 12 um | 11.88 um (die 200.88 x 356.40 um) | demb-base-14 | 00260f5 |
+| top registers against each band's pin arrival plus insertion (R6) | within 20 ps | bands 0 to 2 within 17.1 ps; band 3 44.2 ps (SS) and 20.3 ps (FF) | demb-base-14 (`6_final_clock.rpt`) | 00260f5 |
+| bench coverage, lines and branches | 90% | 100% and 100% (demb and band) | signoff coverage | 731385b |
+| mutants caught, all modules and control, demb | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants | 731385b |
+| mutants caught, all modules and control, band | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | band-base-13 sign-off | f6fc085 |
+| scan shift through every chain, routed netlists | 6 and 28 | 6 of 6 and 28 of 28 (a broken chain is caught) | `scripts/scan_shift.sh` on band-base-13, demb-base-14 | 00260f5 |
+| control outputs after reset, four-state | no X or Z | none | `scripts/xcheck.sh` | 6b97acb |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction (depth 2) | `make proof` | 20a4fb9 |
 
 The figures come from the runs named; `runs/table.csv` holds every run's
-stage, slack, overflow and area, and `runs/*.rst` the runs that decided
-something. "This commit" is the commit that adds this table.
+stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
+figures, and `runs/*.rst` the runs that decided something.
 
 ## Open items
 
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
-| band hold | -14.3 ps SS, -10.5 ps FF | no ECO stage on the routed database yet |
-| band scan enable slew | 97.7 ns on 3,084 pins | the flow times with the func SDC, so repair sees `scan_en` as a constant and never buffers it |
-| band clock slew, port skew | 88 ps, 46.3 ps | overloaded leaves near the SRAM channels |
-| band IR drop | 2.77% | strap pitch too wide near the clock root and the SRAM rings |
-| top timing and full sign-off | setup -236.5 ps, hold -197.4 ps at SS | routed and streamed (demb-base-11); registers clocked late against the bands; the full sign-off run is not finished |
-| top clock balance (R6) | 41 to 90 ps late | the tree builder balances the bands by their views' insertion but leaves the top's registers late |
-| flat timing, top scan shift, top idle power | not run | need the routed top |
-| outline | proposed, not applied | band 153.36 x 76.68 um, top 199.80 x 352.08 um (doc/spec.rst) |
+| band port skew, clock slew | 68.7 ps, 98.0 ps at TT | the tree spreads the band's registers over 110 ps, gated branches against free ones; leaves beside the SRAM channels are overloaded |
+| band and top IR drop | 2.22% and 1.39% | band: at the clock root buffers by the SRAM row's halo, not analysed further; top: M7 straps over the north band still too sparse at a 5.4 um pitch |
+| top setup | -21.4 ps at SS, 3 endpoints | u_band3/cfg_ack to a clock-gate enable; the hold ECO repairs hold only |
+| top slew | 374.4 ps on 10 port buffer outputs, 75.0 ps clock slew at TT | long nets from the new port buffers to the band pins |
+| R6 balance | band 3 44.2 ps off at SS; flat timing 52.6 to 89.7 ps | the views' insertion figure is not the mean of the band's port registers |
+| flat timing | -38.6 ps setup (SS), -0.5 ps hold (FF) | also fails on 80 top and 6 band drivers read without parasitics |
+| surviving mutants | 5 at the top, 3 in the band | the bench never reaches frame 512, so bit 9 of the stitcher's frame increment (`demb_stitch.sv:56`) is untested; band read data during a write acknowledge (unspecified), the quiet window and the loaded flag clear (`band_ctrl.sv:152`, `:96`, `:104`), a gate enable term (`band_ctrl.sv:157`), one limiter product bit (`band_limiter.sv:35`), and two replay terms (`demb_regs.sv:105`, `:108`) |
 
 ## Own checks
 
