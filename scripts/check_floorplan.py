@@ -192,15 +192,27 @@ check("layers used", max(highest, supply_top) <= tech_layers.index(limit),
 flops = [i for i in cells if i.getMaster().getName().startswith(("DFF", "SDF"))]
 plain = [i for i in flops if not scan.SCAN_FLOP.match(i.getMaster().getName())]
 check("scan flops", not plain and flops, f"{len(flops)} flops, {len(plain)} without scan")
-scan_en = block.findBTerm("scan_en").getNet()
+# the scan enable net and every net that buffers drive from it, since the
+# flow leaves scan_en free and buffers it at its port and in repair
+scan_en_nets = set()
+pending = [block.findBTerm("scan_en").getNet()]
+while pending:
+    net = pending.pop()
+    if net is None or net.getName() in scan_en_nets:
+        continue
+    scan_en_nets.add(net.getName())
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+            pending.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal())
 gates = [i for i in cells if scan.CLOCK_GATE.match(i.getMaster().getName())]
 clocking = [g for g in gates if g.findITerm("GCLK").getNet() is not None and any(
     scan.SCAN_FLOP.match(i.getInst().getMaster().getName())
     for i in g.findITerm("GCLK").getNet().getITerms())]
 closed = [g for g in clocking if g.findITerm("SE").getNet() is None
-          or g.findITerm("SE").getNet().getName() != scan_en.getName()]
+          or g.findITerm("SE").getNet().getName() not in scan_en_nets]
 flop_enable = [f for f in flops if scan.SCAN_FLOP.match(f.getMaster().getName())
-               and (f.findITerm("SE").getNet() is None or f.findITerm("SE").getNet().getName() != scan_en.getName())]
+               and (f.findITerm("SE").getNet() is None or f.findITerm("SE").getNet().getName() not in scan_en_nets)]
 check("scan enable", not closed and not flop_enable,
       f"{len(clocking)} gates clock scan flops, {len(closed)} of them not opened by scan_en; "
       f"{len(flop_enable)} flops not on scan_en")

@@ -99,6 +99,14 @@ failing on a bad input:
 | the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing |
 | outline for 51% routed utilization | `scripts/outline.py` | fails on an unrouted database |
 
+On band-base-13 and demb-base-14 the level checks pass at both levels, the
+scan shift passes 6 of 6 band chains and 28 of 28 top chains (and catches a
+broken band chain), and the band's idle cell power is 1.0% of full load.
+Flat timing fails (func setup -38.6 ps at SS, hold -0.5 ps at FF, and
+drivers read without parasitics); its fault case fails as it must. The top's
+idle power does not run: OpenSTA stops reading the top's activity dump
+(`Error: stoll`). Each miss is in `signoff/pending`.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -109,7 +117,7 @@ failing on a bad input:
 | `model/` | the Python reference model and its test |
 | `formal/` | the feature-off proof (a miter of the base and profile bands) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the OpenROAD and Yosys stages, floorplan, pins, grid and scan scripts |
+| `flow/` | the OpenROAD and Yosys stages, floorplan, pins, grid, scan, clock balance and hold ECO scripts |
 | `scripts/` | the project's own checks and the CI script |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations for `band` and `demb` |
 | `doc/` | specification, interface, budget notes, design review |
@@ -120,7 +128,10 @@ failing on a bad input:
 The project needs the installed tools `signoff` (the sign-off command, which
 judges every level), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
 Verilog and SymbiYosys, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `build/` may be a link to a cache folder.
+`$FLOW_HOME`. `build/` may be a link to a cache folder. Each stage records
+its settings, the thread count among them, and reruns when they change; the
+runs in `runs/` from band-base-12 on used `THREADS=8` (for example
+`make band-route demb-route THREADS=8`).
 
 The test command is `make ci`. It runs, in three groups side by side: the
 model's test, the feature-off proof and the four-state reset check with its
