@@ -113,3 +113,8 @@ The project's own checks on this database: 28 of 28 top chains shift
 through (``scripts/scan_shift.sh demb``); level checks pass (channels
 11.88 um, SLVT 1.0%); flat timing fails (func setup -38.6 ps at SS, hold
 -0.5 ps at FF, and 80 top and 6 band drivers read without parasitics).
+
+A second full run on the same database, with the crossing entries and the
+pending rows brought up to date, ended ``SIGNOFF OPEN``: 25 checks pass,
+crossings (8 of 8 items), drc, lvs and the record among them, and setup,
+slew, port skew, clock slew, IR drop and the band's level are open.

@@ -24,9 +24,10 @@ The routed top is in `doc/images/demb_routed.png` (run demb-base-14).
 routed, streamed and put through a full sign-off run in func and shift mode.
 The band's run (band-base-13) ends SIGNOFF OPEN: 25 checks pass, setup and
 hold among them, and port skew, clock slew, one scan enable pin and IR drop
-are open. The top's run (demb-base-14) passes hold, LVS, DRC, routing,
-equivalence and the gate-level bench, and misses setup by 21.4 ps at SS on
-three clock-gate enables, with port skew, slew and IR drop open. Every open
+are open. The top's run (demb-base-14) also ends SIGNOFF OPEN: 25 checks
+pass, hold, crossings, LVS, DRC, routing, equivalence and the gate-level
+bench among them, and it misses setup by 21.4 ps at SS on three clock-gate
+enables, with port skew, slew and IR drop open. Every open
 item is listed in `signoff/pending`.
 
 **RTL freeze** was declared at commit ae08d43. One RTL change followed, with
