@@ -25,3 +25,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 4.5
+
+# the outline set at RTL freeze for 51% base utilization:
+# die 153.36 x 76.68 um, kept by both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 11750
+max = 11760

@@ -67,3 +67,9 @@ max = 14
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 8
+
+# the outline set at RTL freeze: four bands in their outline,
+# channels within 12 um, die 200.88 x 356.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 71594
