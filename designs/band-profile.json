@@ -31,6 +31,7 @@
       "build/profile/rtl/demb_rst.sv",
       "build/profile/rtl/demb_regport.sv",
       "build/profile/rtl/demb_regs.sv",
+      "build/profile/rtl/demb_cfg_stage.sv",
       "build/profile/rtl/demb_merge.sv",
       "build/profile/rtl/demb_stitch.sv",
       "build/profile/rtl/demb.sv",

@@ -31,6 +31,7 @@
       "rtl/demb_rst.sv",
       "rtl/demb_regport.sv",
       "rtl/demb_regs.sv",
+      "rtl/demb_cfg_stage.sv",
       "rtl/demb_merge.sv",
       "rtl/demb_stitch.sv",
       "rtl/demb.sv",

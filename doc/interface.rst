@@ -113,7 +113,8 @@ All data ports are sampled or driven on the rising edge of their clock.
    * - ``reg_rdata[31:0]``
      - out
      - clk_cfg
-     - read data, valid while ``reg_ack`` is high, 0 otherwise
+     - read data while ``reg_ack`` is high for a read, 0 otherwise, also
+       while ``reg_ack`` is high for a write
    * - ``scan_en``
      - in
      -
@@ -176,7 +177,8 @@ reset pipeline.
      - one-cycle acknowledge, exactly two cycles after ``cfg_req``
    * - ``cfg_rdata[31:0]``
      - out
-     - read data in the cycle of ``cfg_ack``, 0 otherwise
+     - read data in the cycle of ``cfg_ack`` for a read, 0 otherwise, also
+       in the ``cfg_ack`` cycle of a write
    * - ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, in, in, out
      - scan, as at the top
@@ -329,6 +331,25 @@ The port runs on ``clk_cfg`` with a four-phase handshake.
 With both domains out of reset, ``reg_ack`` rises at most 12 clk_cfg cycles
 after ``reg_req``. Transfers are performed one at a time in the order of
 their requests.
+
+In the core domain, cycle 0 of a transfer is the first clk_core cycle in
+which the synchronized request is seen. A transfer that reaches the bands
+passes one register stage on its way to each band and one on its way back,
+so the band's ``cfg_req`` is high in cycle 3 and its ``cfg_ack`` in cycle 5.
+The done signal that the port synchronizes back to ``clk_cfg`` rises in the
+cycle given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Done from clk_core cycle
+   * - reaching the bands: a band register other than a write to band
+       address 0x00F, ``COMMIT`` with bit 0 set, and in the profile revision
+       ``PROFILE_ALL[j]`` with j < SEGMENTS
+     - 7
+   * - any other
+     - 2
 
 Resets
 ------

@@ -159,6 +159,9 @@ Top
    * - register decode
      - ``demb_regs``
      - top registers, commit, band configuration bus
+   * - configuration stage
+     - ``demb_cfg_stage`` (four)
+     - one ``clk_core`` register each way on each band's configuration bus
    * - reset
      - ``demb_rst``
      - one synchronizer per reset, band reset registers
@@ -315,7 +318,10 @@ east column holds the stitcher, with each boundary's pair of 32x46 SRAMs at
 the height of that boundary and the output registers along the east edge. A
 south strip holds the register port, the reset synchronizers, the clock
 entry and the configuration fan-out, which reaches the bands' east-edge pins
-up the east column.
+up the east column. Each band's bus passes a register stage of its own on the
+way, placed in the east column between the south strip and the band, because
+the return from the north band cannot reach the south strip in one cycle
+after the band's output budget.
 
 Power
 -----

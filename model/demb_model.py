@@ -11,6 +11,7 @@ BAND_LATENCY = 13
 RESET_STAGES = 5
 BAND_RESET_STAGES = 2
 CFG_LATENCY = 2
+CFG_STAGE_LATENCY = 1
 FULL_CEILING = 0xFFF
 
 RECIPROCAL = [(1 << 22) // (65 + i) for i in range(64)]
@@ -325,6 +326,8 @@ class Demb:
         self.wrote = [False] * (BANDS - 1)
         self.outputs = DembOutputs(0, 0, 0, [0] * 2 * BANDS)
         self.in_flight = None
+        self.forward = [dict() for _ in range(BANDS)]
+        self.returned = [(0, 0)] * BANDS
 
     def submit(self, write, address, data=0):
         self.requests.append((int(bool(write)), address & 0xFFFF, data & 0xFFFFFFFF))
@@ -343,6 +346,8 @@ class Demb:
         elif self.in_flight is None and self.requests:
             self._start(self.requests.popleft(), cfg)
 
+        # each band sees the request and returns its acknowledge through one
+        # register stage each way
         band_outputs = []
         for band in range(BANDS):
             band_outputs.append(self.bands[band].step(
@@ -350,13 +355,15 @@ class Demb:
                 in_valid >> band & 1,
                 in_sof >> band & 1,
                 band_rst_n,
-                **cfg[band]))
+                **self.forward[band]))
 
         if core_reset:
             self.reset()
         else:
             self.outputs = self._stitch(band_outputs)
-            self._finish(band_outputs)
+            self._finish()
+            self.forward = cfg
+            self.returned = [(output.cfg_ack, output.cfg_rdata) for output in band_outputs]
 
         self.cycle += 1
         return outputs
@@ -383,14 +390,14 @@ class Demb:
             cfg[band] = dict(cfg_req=1, cfg_we=write, cfg_addr=band_address, cfg_wdata=data)
         self.in_flight = (write, address, data, targets[0])
 
-    def _finish(self, band_outputs):
+    def _finish(self):
         if self.in_flight is None:
             return
         write, address, data, band = self.in_flight
         if band is None:
             value = self._read_top(address)
-        elif band_outputs[band].cfg_ack:
-            value = band_outputs[band].cfg_rdata
+        elif self.returned[band][0]:
+            value = self.returned[band][1]
         else:
             return
         self.replies.append(Reply(self.cycle, write, address, 0 if write else value))

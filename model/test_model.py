@@ -810,7 +810,8 @@ class Top(unittest.TestCase):
         # bank 0 is active after the reset and was never loaded
         self.assertEqual(self.log[rise + 5 + 14].lanes[:2], [None, None])
         self.assertEqual(demb.replies[-1].data, 0xFFF)
-        self.assertEqual(demb.replies[-1].cycle, rise_cycle + 5 + 2)
+        self.assertEqual(demb.replies[-1].cycle,
+                         rise_cycle + 5 + model.CFG_LATENCY + 2 * model.CFG_STAGE_LATENCY)
         self.assertEqual(self.read(model.TOP_BAND_BASE + model.BAND_LOADED), 0)
         self.assertEqual(self.read(model.TOP_STATUS), 0)
 

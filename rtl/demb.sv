@@ -34,6 +34,12 @@ module demb (
   logic [31:0] cfg_wdata;
   logic [3:0] cfg_ack;
   logic [127:0] cfg_rdata;
+  logic [3:0] band_req;
+  logic [3:0] band_we;
+  logic [47:0] band_addr;
+  logic [127:0] band_wdata;
+  logic [3:0] band_ack;
+  logic [127:0] band_rdata;
   logic request;
   logic held_we;
   logic [15:0] held_addr;
@@ -57,6 +63,77 @@ module demb (
     .cfg_reset_n  (cfg_reset_n)
   );
 
+  // configuration stages
+  // one register each way for every band, placed up the east column, since
+  // the north band's return cannot reach u_regs within one cycle
+  demb_cfg_stage u_cfg_stage0 (
+    .clk_core   (clk_core),
+    .rst_n      (core_reset_n),
+    .cfg_req    (cfg_req[0]),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack[0]),
+    .cfg_rdata  (cfg_rdata[31:0]),
+    .band_req   (band_req[0]),
+    .band_we    (band_we[0]),
+    .band_addr  (band_addr[11:0]),
+    .band_wdata (band_wdata[31:0]),
+    .band_ack   (band_ack[0]),
+    .band_rdata (band_rdata[31:0])
+  );
+
+  demb_cfg_stage u_cfg_stage1 (
+    .clk_core   (clk_core),
+    .rst_n      (core_reset_n),
+    .cfg_req    (cfg_req[1]),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack[1]),
+    .cfg_rdata  (cfg_rdata[63:32]),
+    .band_req   (band_req[1]),
+    .band_we    (band_we[1]),
+    .band_addr  (band_addr[23:12]),
+    .band_wdata (band_wdata[63:32]),
+    .band_ack   (band_ack[1]),
+    .band_rdata (band_rdata[63:32])
+  );
+
+  demb_cfg_stage u_cfg_stage2 (
+    .clk_core   (clk_core),
+    .rst_n      (core_reset_n),
+    .cfg_req    (cfg_req[2]),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack[2]),
+    .cfg_rdata  (cfg_rdata[95:64]),
+    .band_req   (band_req[2]),
+    .band_we    (band_we[2]),
+    .band_addr  (band_addr[35:24]),
+    .band_wdata (band_wdata[95:64]),
+    .band_ack   (band_ack[2]),
+    .band_rdata (band_rdata[95:64])
+  );
+
+  demb_cfg_stage u_cfg_stage3 (
+    .clk_core   (clk_core),
+    .rst_n      (core_reset_n),
+    .cfg_req    (cfg_req[3]),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack[3]),
+    .cfg_rdata  (cfg_rdata[127:96]),
+    .band_req   (band_req[3]),
+    .band_we    (band_we[3]),
+    .band_addr  (band_addr[47:36]),
+    .band_wdata (band_wdata[127:96]),
+    .band_ack   (band_ack[3]),
+    .band_rdata (band_rdata[127:96])
+  );
+
   // bands
   demb_band u_band0 (
     .clk_core   (clk_core),
@@ -67,12 +144,12 @@ module demb (
     .out_data   (band_data[71:0]),
     .out_valid  (band_valid[0]),
     .out_sof    (band_sof[0]),
-    .cfg_req    (cfg_req[0]),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[0]),
-    .cfg_rdata  (cfg_rdata[31:0]),
+    .cfg_req    (band_req[0]),
+    .cfg_we     (band_we[0]),
+    .cfg_addr   (band_addr[11:0]),
+    .cfg_wdata  (band_wdata[31:0]),
+    .cfg_ack    (band_ack[0]),
+    .cfg_rdata  (band_rdata[31:0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[9:4]),
@@ -88,12 +165,12 @@ module demb (
     .out_data   (band_data[143:72]),
     .out_valid  (band_valid[1]),
     .out_sof    (band_sof[1]),
-    .cfg_req    (cfg_req[1]),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[1]),
-    .cfg_rdata  (cfg_rdata[63:32]),
+    .cfg_req    (band_req[1]),
+    .cfg_we     (band_we[1]),
+    .cfg_addr   (band_addr[23:12]),
+    .cfg_wdata  (band_wdata[63:32]),
+    .cfg_ack    (band_ack[1]),
+    .cfg_rdata  (band_rdata[63:32]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[15:10]),
@@ -109,12 +186,12 @@ module demb (
     .out_data   (band_data[215:144]),
     .out_valid  (band_valid[2]),
     .out_sof    (band_sof[2]),
-    .cfg_req    (cfg_req[2]),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[2]),
-    .cfg_rdata  (cfg_rdata[95:64]),
+    .cfg_req    (band_req[2]),
+    .cfg_we     (band_we[2]),
+    .cfg_addr   (band_addr[35:24]),
+    .cfg_wdata  (band_wdata[95:64]),
+    .cfg_ack    (band_ack[2]),
+    .cfg_rdata  (band_rdata[95:64]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[21:16]),
@@ -130,12 +207,12 @@ module demb (
     .out_data   (band_data[287:216]),
     .out_valid  (band_valid[3]),
     .out_sof    (band_sof[3]),
-    .cfg_req    (cfg_req[3]),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[3]),
-    .cfg_rdata  (cfg_rdata[127:96]),
+    .cfg_req    (band_req[3]),
+    .cfg_we     (band_we[3]),
+    .cfg_addr   (band_addr[47:36]),
+    .cfg_wdata  (band_wdata[127:96]),
+    .cfg_ack    (band_ack[3]),
+    .cfg_rdata  (band_rdata[127:96]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[27:22]),

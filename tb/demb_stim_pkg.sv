@@ -227,11 +227,12 @@ package demb_stim_pkg;
     endfunction
 
     // A coefficient whose chosen part the limiter scales exactly onto a
-    // truncation step (part x s a multiple of 2^k) or onto the last value
-    // below the next step, where an error of one LSB in the scaled product
-    // changes the result. Half of the estimates are kept at 2^14 and above,
-    // where the limiter shifts the parts by one place or none.
-    function logic [31:0] coef_on_step(int ceiling, bit imaginary, bit below);
+    // truncation step (part x s a multiple of 2^k, side 0), onto the last
+    // value below the next step (side 1) or one to three units above a step
+    // (side 2), where an error of a few LSBs in the scaled product changes
+    // the result. Half of the estimates are kept at 2^14 and above, where the
+    // limiter shifts the parts by one place or none.
+    function logic [31:0] coef_on_step(int ceiling, bit imaginary, int side);
       int m, k, i, s, v, odd, inverse, step, first, count, part, other, low;
       logic [15:0] p, q;
       for (int attempt = 0; attempt < 200; attempt++) begin
@@ -254,7 +255,11 @@ package demb_stim_pkg;
         for (int n = 0; n < 5; n++)
           inverse = inverse * (2 - odd * inverse);
         step = 1 << (k - v);
-        first = below ? ((-inverse) & (step - 1)) : 0;
+        case (side)
+          1: first = (-inverse) & (step - 1);
+          2: first = ((1 + rand_below(3)) * inverse) & (step - 1);
+          default: first = 0;
+        endcase
         if (first > 32768 || first > m)
           continue;
         count = (((m < 32768) ? m : 32768) - first) / step + 1;

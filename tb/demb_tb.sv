@@ -24,6 +24,7 @@ module demb_tb;
   localparam real CFG_PHASE_NS = 3.3;
   localparam real CFG_HALF_NS = 5.0;
   localparam int LATE_ACK_EDGES = 3;
+  localparam realtime CLOSE_NS = 0.05;
 
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
@@ -563,6 +564,10 @@ module demb_tb;
   int posted = 0;
   int finished = 0;
   bit ack_expected = 0;
+  int longest_wait = 0;
+  int timed_id = -1;
+  realtime timed_ack = 0.0;
+  int timed_checks = 0;
   longint last_ack_step = 0;
   logic [31:0] last_rdata = '0;
   bit cfg_check = 0;
@@ -634,7 +639,17 @@ module demb_tb;
       if (cycles >= 12)
         fail($sformatf("no reg_ack within 12 clk_cfg cycles for %s of 0x%04h", c.we ? "write" : "read", c.addr));
     end
+    if (cycles + 1 > longest_wait)
+      longest_wait = cycles + 1;
     rdata = reg_rdata;
+    if (id == timed_id && timed_ack > 0.0) begin
+      timed_checks++;
+      if (ack_time < timed_ack - CLOSE_NS || ack_time > timed_ack + CLOSE_NS)
+        fail($sformatf("reg_ack for the %s of 0x%04h rose at %0.3f ns, expected at %0.3f ns",
+                       c.we ? "write" : "read", c.addr, ack_time, timed_ack));
+    end
+    if (c.we && rdata !== 32'h0)
+      fail($sformatf("reg_rdata is 0x%08h in the acknowledge of a write to 0x%04h", rdata, c.addr));
     last_ack_step = step;
     last_rdata = rdata;
     if (!transfers[id].acked)
@@ -1000,7 +1015,7 @@ module demb_tb;
       steps[b] = (b % 2 == 0) ? 12'(64 + stimulus.rand_below(2900)) : 12'(1 + stimulus.rand_below(63));
     for (int b = 1; b < 3; b++)
       for (int k = 0; k < 1024; k++)
-        wr(band_addr(b, COEF + k), stimulus.coef_on_step(int'(steps[b]), stimulus.rand_below(2), stimulus.rand_below(2)));
+        wr(band_addr(b, COEF + k), stimulus.coef_on_step(int'(steps[b]), stimulus.rand_below(2), stimulus.rand_below(3)));
     set_ceilings(steps[0], steps[1], steps[2], steps[3]);
     wr(COMMIT, 32'h1);
     read_all();
@@ -1110,6 +1125,35 @@ module demb_tb;
     void'(plan_go());
     drain();
     read_all();
+    sync_regs();
+
+    // frame numbers past 512, then a tag that comes round again
+    // Two full frames 512 frame starts apart merge with bit 9 of the frame
+    // number clear in one and set in the other. One-pair frames step the
+    // numbers in between. 1,024 frames after the second the tag repeats while
+    // band 1 stops after pair 9, so its held pairs 10 to 31 carry the right
+    // tag but are older than the frame and must not be added.
+    at = stimulus.plan_frames(0, 1, BINS_RANDOM);
+    for (int frame = 1; frame < 512; frame++) begin
+      for (int b = 0; b < 4; b++)
+        stimulus.plan_pair(at, b, 0, 1'b1, stimulus.bin_pair(BINS_RANDOM));
+      at++;
+    end
+    at = stimulus.plan_frames(at, 1, BINS_RANDOM);
+    for (int frame = 1; frame < 1024; frame++) begin
+      for (int b = 0; b < 4; b++)
+        stimulus.plan_pair(at, b, 0, 1'b1, stimulus.bin_pair(BINS_RANDOM));
+      at++;
+    end
+    for (int b = 0; b < 4; b++)
+      void'(stimulus.plan_run(b, at, 0, (b == 1) ? 10 : 512, BINS_RANDOM));
+    stimulus.plan_reach(at + 512 + 520);
+    void'(plan_go());
+    drain();
+    read_all();
+    wr(STATUS, 32'hF);
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
     sync_regs();
 
     // status set before an idle core reset reads 0 after it
@@ -1339,6 +1383,8 @@ module demb_tb;
                                   16'h1002, 16'h1003, 16'h1100, 16'h1400, 16'h2001, 16'h3001, 16'h4001, 16'h4003};
     logic [15:0] alias_addr;
     longint base;
+    longint decision;
+    int leads [2] = '{3, 6};
 
     // identity, scratch and reset values
     rd(ID);
@@ -1489,6 +1535,105 @@ module demb_tb;
     read_all();
     rd(SCRATCH);
     sync_regs();
+
+    // reg_ack of band and top reads at the cycle that the core timing gives
+    for (int i = 0; i < 12; i++) begin
+      timed_transfer(1'b0, (i % 3 == 0) ? SCRATCH : band_addr(i % 4, CEILING), 32'h0, i % 3 != 0, decision);
+      repeat (i) @(negedge clk_core);
+    end
+
+    // A ceiling write three cycles after a frame's last pair still finds the
+    // commit pending and is discarded, and one six cycles after it is taken.
+    // Together they hold the bench's timing of the write to within a cycle.
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
+    foreach (leads[i]) begin
+      pending_at_frame_end(band_addr(0, CEILING), leads[i], decision);
+      rd(band_addr(0, BSTATUS));
+      sync_regs();
+      if (last_rdata[3] !== (leads[i] < 5))
+        fail($sformatf("a ceiling write %0d cycles after the last pair of a frame was %s", leads[i],
+                       (leads[i] < 5) ? "taken while the commit was pending" : "discarded after the commit"));
+      wr(band_addr(0, BSTATUS), 32'h1F);
+      read_band(0);
+      sync_regs();
+    end
+
+    // a commit in the cycle after a swap, while the table clears its loaded
+    // flags, finds the bank not loaded and only sets PARTIAL
+    for (int lead = 4; lead <= 6; lead++) begin
+      load_words(0, 0, 511, COEF_RANDOM);
+      rd(band_addr(0, LOADED));
+      pending_at_frame_end(COMMIT, lead, decision);
+      read_band(0);
+      sync_regs();
+      void'(stimulus.plan_run(0, 0, 0, 512, BINS_RANDOM));
+      void'(plan_go());
+      drain();
+      wr(band_addr(0, BSTATUS), 32'h1F);
+    end
+    read_all();
+    sync_regs();
+  endtask
+
+  // timed transfers
+
+  // The bench places a transfer to the clk_core cycle. With the port idle,
+  // the master raises reg_req at the next clk_cfg falling edge, the port
+  // raises its request at the rising edge after it, and the core sees the
+  // request two clk_core edges later, in cycle 0 of the transfer. The band's
+  // request register then holds a band transfer in cycle 4, whose step is
+  // returned, and done rises in cycle 7, or in cycle 2 for a top register.
+  // reg_ack must rise at the third clk_cfg rising edge after the first one
+  // that samples done, unless an edge is too close to call.
+  function automatic realtime cfg_edge_after(realtime t);
+    return CFG_PHASE_NS + 2.0 * CFG_HALF_NS * ($floor((t - CFG_PHASE_NS) / (2.0 * CFG_HALF_NS)) + 1.0);
+  endfunction
+
+  task automatic timed_transfer(bit we, logic [15:0] addr, logic [31:0] data, bit band, output longint decision);
+    realtime rise, since, done_rise, sample;
+    longint first;
+    sync_regs();
+    repeat (4) @(negedge clk_cfg);
+    forever begin
+      @(posedge clk_cfg);
+      rise = $realtime + 2.0 * CFG_HALF_NS;
+      since = rise - low_ns - period_ns * $floor((rise - low_ns) / period_ns);
+      if (since > CLOSE_NS && since < period_ns - CLOSE_NS)
+        break;
+    end
+    first = longint'($floor((rise - low_ns) / period_ns)) + 1;
+    decision = first + 6;
+    done_rise = real'(first + (band ? 8 : 3)) * period_ns + low_ns;
+    sample = cfg_edge_after(done_rise);
+    timed_id = transfers.size();
+    timed_ack = (sample - done_rise > CLOSE_NS && cfg_edge_after(done_rise - CLOSE_NS) == sample)
+                ? sample + 6.0 * CFG_HALF_NS : -1.0;
+    post(CMD_TRANSFER, we, addr, data, 0);
+  endtask
+
+  // A commit is left pending in band 0's paused frame, and the frame's last
+  // pair is then placed lead cycles before a timed write reaches the band.
+  // The pair leaves E0 to E2 three cycles after it is accepted, and the
+  // commit is applied in the cycle after that, so a write with a lead of 1 to
+  // 4 still finds it pending.
+  task automatic pending_at_frame_end(logic [15:0] addr, int lead, output longint decision);
+    longint now;
+    sync_regs();
+    void'(stimulus.plan_run(0, 0, 0, 510, BINS_RANDOM));
+    void'(plan_go());
+    drain();
+    wr(COMMIT, 32'h1);
+    timed_transfer(1'b1, addr, 32'h1, 1'b1, decision);
+    now = step + 1;
+    if (decision - lead - 1 <= now + 2)
+      fail("the timed write leaves no time to place the frame's last pairs");
+    for (int p = 510; p < 512; p++)
+      stimulus.plan_pair(int'(decision - lead - 511 + p - now), 0, p, 1'b0, stimulus.bin_pair(BINS_RANDOM));
+    if (plan_go() != now)
+      fail("the frame's last pairs were not placed where planned");
+    sync_regs();
+    drain();
   endtask
 
   // profile entries
@@ -1709,8 +1854,8 @@ module demb_tb;
     endcase
     drain();
     repeat (40) @(negedge clk_core);
-    $display("%0d register transfers, %0d clk_core cycles, at most %0d reference states at once",
-             transfers.size(), step, most_states);
+    $display("%0d register transfers, reg_ack at most %0d clk_cfg cycles after reg_req, %0d timed, %0d clk_core cycles, at most %0d reference states at once",
+             transfers.size(), longest_wait, timed_checks, step, most_states);
     $display("BENCH PASS");
     $finish;
   end

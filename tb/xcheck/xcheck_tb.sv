@@ -55,6 +55,10 @@ module xcheck_tb;
                          dut.u_band1.cfg_ack, dut.u_band0.cfg_ack};
   wire [127:0] band_rdata = {dut.u_band3.cfg_rdata, dut.u_band2.cfg_rdata,
                              dut.u_band1.cfg_rdata, dut.u_band0.cfg_rdata};
+  wire [3:0] stage_req = {dut.u_cfg_stage3.band_req, dut.u_cfg_stage2.band_req,
+                          dut.u_cfg_stage1.band_req, dut.u_cfg_stage0.band_req};
+  wire [3:0] stage_ack = {dut.u_cfg_stage3.cfg_ack, dut.u_cfg_stage2.cfg_ack,
+                          dut.u_cfg_stage1.cfg_ack, dut.u_cfg_stage0.cfg_ack};
 
   bit core_armed = 1'b0;
   bit cfg_armed = 1'b0;
@@ -76,6 +80,8 @@ module xcheck_tb;
     if ($isunknown(band_sof)) report("u_band*.out_sof");
     if ($isunknown(band_ack)) report("u_band*.cfg_ack");
     if ($isunknown(band_rdata)) report("u_band*.cfg_rdata");
+    if ($isunknown(stage_req)) report("u_cfg_stage*.band_req");
+    if ($isunknown(stage_ack)) report("u_cfg_stage*.cfg_ack");
   end
 
   always @(negedge clk_cfg) if (cfg_armed) begin
@@ -87,6 +93,7 @@ module xcheck_tb;
   initial begin
     $display("checked: out_valid[3:0] out_sof[3:0] reg_ack reg_rdata[31:0]");
     $display("checked: u_band0..3 out_valid out_sof cfg_ack cfg_rdata[31:0]");
+    $display("checked: u_cfg_stage0..3 band_req cfg_ack");
 
     repeat (RESET_CFG_CYCLES) @(posedge clk_cfg);
     #1000;
