@@ -234,6 +234,7 @@ ci-flow: $(band_BUILD)/3_2_scan.odb $(demb_BUILD)/1_synth.v
 FORCE:
 
 # profile revision: the patches in eco/ applied to a copy of rtl/
+include flow/drop.mk
 .PHONY: profile-rtl model proof ci
 profile-rtl:
 	@rm -rf build/profile
@@ -272,9 +273,9 @@ ci:
 # the project's own checks on the routed levels; each *-fault target shows a
 # check rejecting a bad input
 .PHONY: signoff own-checks check-levels check-levels-fault scan-shift scan-shift-fault \
-	xcheck xcheck-fault flat-timing flat-timing-fault idle-power idle-power-fault outline band-power
+	xcheck xcheck-fault flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault
 OWN_CHECKS = check-levels check-levels-fault scan-shift scan-shift-fault xcheck xcheck-fault \
-	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power
+	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault
 
 check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 	@$(OPENROAD_PY) scripts/check_levels.py $(band_BUILD)/6_final.odb
