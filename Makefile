@@ -56,7 +56,11 @@ $(1)_CTS_SET = $$($(1)_PLACE_SET) CORNERS="$(CORNERS)" BLOCK_VIEWS=$$($(1)_BLOCK
 	LIB_FILES_FAST="$(FAST_LIBS) $$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS))" \
 	CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUF_LIST="$(CTS_BUF_LIST)" \
 	CLOCK_BALANCE_CELL=$(CLOCK_BALANCE_CELL) SRAM_GATE_CELL=$(SRAM_GATE_CELL) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	CTS_CLUSTER_ARGS="$($(1)_CTS_CLUSTER_ARGS)" CLOCK_GATE_SIZED=$(CLOCK_GATE_SIZED) \
+	CLOCK_ROOT_GATE=$(CLOCK_ROOT_GATE) CLOCK_ENABLE_AND=$(CLOCK_ENABLE_AND) CLOCK_PIN_BUF=$(CLOCK_PIN_BUF) \
+	CLOCK_TRIM_SLEW_PS=$(CLOCK_TRIM_SLEW_PS) CLOCK_TRIM_WINDOW_PS=$(CLOCK_TRIM_WINDOW_PS) \
+	CLOCK_TRIM_STEP_PS=$(CLOCK_TRIM_STEP_PS) CLOCK_TRIM_CELL=$(CLOCK_TRIM_CELL)
 
 $(1)_ROUTE_SET = $$($(1)_CTS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT)
@@ -122,10 +126,10 @@ $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 	@grep -E '^(before timing repair|detailed placement|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/3_3_place_dp.rpt
 
 # clock tree and timing repair at both corners
-$$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(addsuffix _SS.lib,$$($(1)_BLOCK_VIEWS)) \
-		$$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS)) FORCE
+$$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(foreach corner,SS FF,$$(addsuffix _$$(corner).lib,$$($(1)_BLOCK_VIEWS)) \
+		$$(addsuffix _$$(corner).clock,$$($(1)_BLOCK_VIEWS))) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/cts.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
+		flow/corners.tcl flow/cts.tcl flow/clock_trim.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
 		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
@@ -205,7 +209,8 @@ $(band_VIEWS)/demb_band.lef: $(band_BUILD)/6_final.odb flow/abstract.tcl
 	@echo "== band abstract"
 	@$(call run,$(band_ENV) $(OPENROAD) flow/abstract.tcl,$(band_BUILD)/logs/abstract.log)
 
-$(band_VIEWS)/demb_band_%.lib: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef flow/views.tcl constraints/band_func.sdc
+$(band_VIEWS)/demb_band_%.lib $(band_VIEWS)/demb_band_%.clock: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef \
+		flow/views.tcl scripts/port_registers.tcl constraints/band_func.sdc
 	@echo "== band timing view $*"
 	@$(call run,$(band_ENV) VIEW_SDC_FILE=constraints/band_func.sdc VIEW_CORNER=$* VIEW_LIB_FILES="$(view_libs_$*)" $(OPENROAD) flow/views.tcl,$(band_BUILD)/logs/views_$*.log)
 

@@ -326,11 +326,18 @@ after the band's output budget.
 Power
 -----
 
-A band's grid has M1 rails, M5 and M6 straps and rings around the SRAMs on
-their M4 pins, with its supply pins on M6. The top adds M7 straps over the
-whole die, joined to the bands' M6 pins. The drops of the two levels add, so
-the 2% limit on static drop is split into 0.8% in the band and 1.2% at the
-top. At 0.63 V this is 5.0 mV and 7.6 mV.
+A band's grid has M1 rails, M5 straps every 2.7 um, M6 straps every 5.4 um
+and rings around the SRAMs on their M4 pins, with its supply pins on M6. The
+top has M5 and M6 straps every 5.4 um and adds M7 straps every 5.4 um over
+the whole die, joined to the bands' M6 pins. The drops of the two levels add,
+so the 2% limit on static drop is split into 0.8% in the band and 1.2% at the
+top. The drop is analysed at the typical corner, 0.7 V, where the shares are
+5.6 mV and 8.4 mV.
+
+The core grid stops at each SRAM's halo. The placement halo below the SRAM
+row ends on a VSS rail, so the grid's own halo is half a row (0.27 um)
+shorter at the bottom and top than the placement halo, which brings that
+rail inside the core grid and gives it a via stack at every M5 strap.
 
 For the drop, each SRAM is given the specification's power on top of its
 Liberty figure: 4.5 mW per 256x64 and 1.5 mW per 32x46. The top's analysis

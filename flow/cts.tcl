@@ -26,8 +26,86 @@ estimate_parasitics -placement
 # pin of an edge SRAM at the top, so the gate is also swapped for the
 # stronger SRAM_GATE_CELL.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(SRAM_HALO_UM) * $dbu)}]
+
+# band clock plan
+# The band's tree is planned rather than left to the builder, which nested
+# the enable gates below the root gate, padded the free registers with 17
+# delay buffers to match and reached 430.9 to 541.2 ps at SS (band-base-13).
+if {$::env(BLOCK_VIEWS) eq ""} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_root_gate* [$inst getName]]} {
+      set root_gate $inst
+    }
+  }
+
+  # low-threshold gates, the root gate sized for its branch
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm GCLK]
+    if {![string match ICGx1_* $master] || [[[$output getNet] getFirstOutput] getInst] eq ""} {
+      continue
+    }
+    set cell $::env(CLOCK_GATE_SIZED)
+    if {$inst eq $root_gate} {
+      set cell $::env(CLOCK_ROOT_GATE)
+    }
+    $inst swapMaster [$db findMaster $cell]
+  }
+
+  # Each enable gate below the root gate moves onto the free clock, with the
+  # root enable ANDed into its own. Both gates latch their enables in the
+  # same low phase, so every register sees the same edges, and the gates
+  # then sit one level deep beside the root gate.
+  set gated [[$root_gate findITerm GCLK] getNet]
+  set free [[$root_gate findITerm CLK] getNet]
+  set root_enable [[$root_gate findITerm ENA] getNet]
+  set and_master [$db findMaster $::env(CLOCK_ENABLE_AND)]
+  set index 0
+  foreach iterm [$gated getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set enable_pin [$gate findITerm ENA]
+    set enable [$enable_pin getNet]
+    set and [odb::dbInst_create $block $and_master clock_enable_and_$index]
+    set net [odb::dbNet_create $block clock_enable_$index]
+    [$and findITerm A] connect $root_enable
+    [$and findITerm B] connect $enable
+    $enable_pin disconnect
+    $enable_pin connect $net
+    [$and findITerm Y] connect $net
+    $and setLocation {*}[$gate getLocation]
+    $and setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $free
+    incr index
+  }
+
+  # The port's driver saw the whole root net (131 ps of slew), so a root
+  # buffer sits beside the clock pin.
+  set port_net [$block findNet clk_core]
+  set buffered [odb::dbNet_create $block clk_core_root]
+  set root_buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_PIN_BUF)] clkbuf_root]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$root_buffer findITerm A] connect $port_net
+  [$root_buffer findITerm Y] connect $buffered
+  set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
@@ -35,7 +113,7 @@ foreach inst [$block getInsts] {
     set gate [[[$clock_pin getNet] getFirstOutput] getInst]
     lassign [$clock_pin getAvgXY] found x y
     set ram [$inst getBBox]
-    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    $gate swapMaster [$db findMaster $::env(SRAM_GATE_CELL)]
     set width [[$gate getMaster] getWidth]
     set height [[$gate getMaster] getHeight]
     if {abs($x - [$ram xMin]) < abs($x - [$ram xMax])} {
@@ -53,7 +131,7 @@ foreach inst [$block getInsts] {
 # The balancing loads are left out, because with two corners loaded the
 # builder picks an inverter that it cannot find in the database (CTS-0118).
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(CTS_CLUSTER_ARGS)
 
 foreach {gate branch} $sram_gates {
   set origin [$gate getBBox]
@@ -91,6 +169,21 @@ if {$::env(BLOCK_VIEWS) ne ""} {
   balance_bands $::env(BLOCK_VIEWS) $::env(CLOCK_BALANCE_CELL) 10 8 $::env(REPORT_DIR)/4_cts_balance.rpt
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
+}
+
+# early leaf groups delayed, overloaded leaves upsized
+source flow/clock_trim.tcl
+close [open $::env(REPORT_DIR)/4_cts_trim.rpt w]
+foreach clock [dict keys [::clock_arrival::latencies [::clock_arrival::macros]]] {
+  foreach round {1 2 3} {
+    set changed [trim_clock $clock $::env(CLOCK_TRIM_SLEW_PS) $::env(CLOCK_TRIM_WINDOW_PS) \
+      $::env(CLOCK_TRIM_STEP_PS) $::env(CLOCK_TRIM_CELL) $::env(REPORT_DIR)/4_cts_trim.rpt]
+    detailed_placement
+    estimate_parasitics -placement
+    if {$changed == 0} {
+      break
+    }
+  }
 }
 report_stage $report "clock tree"
 report_corners $report

@@ -1,10 +1,10 @@
-# Hold ECO on the routed database. Hold repair at global route works on
-# estimated parasitics, and on the band the extracted hold came out about
-# 20 ps worse (band-base-11: +5.1 ps at global route, -14.3 ps once
-# extracted). This stage extracts the routed database, repairs hold on those
-# parasitics at both corners, moves only the new and resized cells, and
-# routes the touched nets again. Without a hold miss it writes the routed
-# database unchanged.
+# Hold and electrical ECO on the routed database. Hold repair at global
+# route works on estimated parasitics, and on the band the extracted hold
+# came out about 20 ps worse (band-base-11: +5.1 ps at global route, -14.3 ps
+# once extracted). This stage extracts the routed database, repairs hold on
+# those parasitics at both corners and then every slew and capacitance miss,
+# moves only the new and resized cells, and routes again. With nothing to
+# repair it writes the routed database unchanged.
 set stage_dir $::env(STAGE_DIR)
 set report $::env(REPORT_DIR)/5_3_eco.rpt
 
@@ -28,24 +28,59 @@ report_corners $report
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_MARGIN_PS)
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin} {
-  set handle [open $report a]
-  puts $handle "eco: no hold miss within the ${margin} ps margin, database unchanged"
-  close $handle
-  write_db $stage_dir/5_3_eco.odb
-  return
-}
-
-# what each instance is before repair: new and resized cells are told apart
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
-global_route -start_incremental
+# hold
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5
+
+# The hold buffers load the scan enable and other long nets: band-base-13
+# left one scan enable pin at 340.5 ps of slew against 320 after this stage.
+# The resizer's design repair cannot run here, since it rebuilds every net
+# from global routes and fails on the routed database (RSZ-0074), so each
+# driver of a net over its slew or capacitance limit on the extracted
+# parasitics is upsized within its family, and a logic driver gets a buffer.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] [get_full_name $driver]
+    }
+  }
+  return $drivers
+}
+
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [electrical_violators]
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name pin} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      set at [lsearch $buffer_sizes $size]
+      if {$at >= 0 && $at < [llength $buffer_sizes] - 1} {
+        replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$at + 1}]]_ASAP7_75t_$flavour
+      }
+    } else {
+      insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_TAG)
+    }
+  }
+}
+set left [dict size [electrical_violators]]
 
 # only new and resized cells may move
 set changed {}
@@ -59,15 +94,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+if {![llength $changed]} {
+  set handle [open $report a]
+  puts $handle "eco: no hold miss within the ${margin} ps margin and no electrical miss, database unchanged"
+  close $handle
+  write_db $stage_dir/5_3_eco.odb
+  return
+}
 detailed_placement
 foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
 
 # The nets on new and resized cells are counted for the report. Routing only
-# those again, in this session, left 711,339 router violations and then a
-# crash on a port net (checkConnectivity break), so every signal net loses
-# its wires and the router starts afresh from the updated guides.
+# those again left 711,339 router violations and then a crash on a port net
+# (checkConnectivity break), so the route is planned afresh and every signal
+# net loses its wires before the router starts.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -77,7 +119,10 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -90,6 +135,7 @@ set handle [open $report a]
 puts $handle "eco"
 puts $handle [format "changed_cells  %d" [llength $changed]]
 puts $handle [format "changed_nets   %d" [dict size $nets]]
+puts $handle [format "electrical_left %d" $left]
 puts $handle [format "drc_count      %d" [detailed_route_num_drvs]]
 close $handle
 

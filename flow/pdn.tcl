@@ -10,7 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The band's rails are fed every 2.7 um: at 5.4 um a clock buffer beside an
+# SRAM channel dropped 5.76 mV on VDD (band-base-13).
+set m5_pitch [expr {$top_layer eq "M7" ? 5.4 : 2.7}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +36,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $srams]} {
-  define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+  # The placement halo ends on a VSS rail below the SRAM row. With the same
+  # halo here the core straps stopped short of that rail, which was fed only
+  # from the channels and dropped 15.6 mV over 43 um (band-base-13), so the
+  # grid's halo is half a row short of it at the bottom and top.
+  define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo {2.16 1.89 2.16 1.89}
   add_pdn_ring -grid sram -layers {M4 M5} -widths {0.216 0.216} -spacings {0.096 0.096} -core_offsets {0.48 0.48}
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid sram -layers {M4 M5}

@@ -81,7 +81,23 @@ CLOCK_WIRE_LAYER = M5
 CTS_ROOT_BUF = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 SETUP_MARGIN_PS = 5
-HOLD_MARGIN_PS = 10
+# flat timing reads hold inside a band 4 to 6 ps worse than the band alone
+HOLD_MARGIN_PS = 15
+# band clock plan (doc/spec.rst, Clock tree): gates in low threshold, the
+# root gate sized for its branch, leaves of up to 20 sinks within 30 um, a
+# root buffer at the clock pin, then early leaf groups delayed in 20 ps steps
+# to within 15 ps of the mean and leaves over 70 ps of estimated slew at SS
+# upsized
+band_CTS_CLUSTER_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 30
+demb_CTS_CLUSTER_ARGS =
+CLOCK_GATE_SIZED = ICGx2_ASAP7_75t_L
+CLOCK_ROOT_GATE = ICGx4_ASAP7_75t_L
+CLOCK_ENABLE_AND = AND2x2_ASAP7_75t_L
+CLOCK_PIN_BUF = BUFx16f_ASAP7_75t_L
+CLOCK_TRIM_SLEW_PS = 70
+CLOCK_TRIM_WINDOW_PS = 15
+CLOCK_TRIM_STEP_PS = 20
+CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
 # each SRAM's own enable gate, sized for the SRAM's 25 fF clock pin
 SRAM_GATE_CELL = ICGx4_ASAP7_75t_R
 # delay buffer in front of a band's clock pin at the top (flow/balance.tcl)

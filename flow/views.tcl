@@ -25,3 +25,11 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
   $stage_dir/views/$::env(DESIGN)_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 3 \
   > $::env(REPORT_DIR)/views_$corner.rpt
+
+# The top is balanced against the mean arrival at the port registers, which
+# the view's insertion (the mean of its least and greatest clock paths) is not.
+source scripts/port_registers.tcl
+lassign [port_register_mean clk_core] mean count
+set handle [open $stage_dir/views/$::env(DESIGN)_$corner.clock w]
+puts $handle [format "port_register_mean_ps %.1f registers %d" $mean $count]
+close $handle

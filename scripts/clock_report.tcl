@@ -3,18 +3,17 @@
 # usage: clock_report FILE {corner view_suffix ...} VIEW_PREFIX LIMIT_PS
 # Returns the number of bands whose target the top's registers miss.
 
+# The band's target: the mean clock arrival at its port registers, written
+# with each timing view (flow/views.tcl).
 proc view_insertion {file} {
+  set file [file rootname $file].clock
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type *: *${kind}_clock_tree_path *;\[^\}\]*values\\(\"?(\[-0-9.e\]+)" $text -> value]} {
-      error "clock_report: no ${kind}_clock_tree_path in $file"
-    }
-    lappend values $value
+  if {![regexp {port_register_mean_ps ([-0-9.]+)} $text -> value]} {
+    error "clock_report: no port register mean in $file"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 proc clock_report {file views view_prefix limit} {

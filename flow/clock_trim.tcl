@@ -1,0 +1,90 @@
+# clock sinks of CLOCK grouped by the cell that drives them, with each
+# group's mean and each corner's mean over every sink
+proc clock_groups {clock corners} {
+  set groups {}
+  set sums {}
+  set count 0
+  dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [$driver instance]]
+    foreach corner $corners {
+      set time [sta::time_sta_ui [dict get $arrivals $corner]]
+      dict lappend groups $name $corner $time
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+    dict lappend groups $name slew [get_property $pin slew_max]
+    incr count
+  }
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [expr {[dict get $sums $corner] / $count}]
+  }
+  return [list $groups $means]
+}
+
+proc group_mean {group corner} {
+  set times {}
+  foreach {key value} $group {
+    if {$key eq $corner} {
+      lappend times $value
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc group_slew {group} {
+  set slews {}
+  foreach {key value} $group {
+    if {$key eq "slew"} {
+      lappend slews $value
+    }
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
+# Leaf drivers whose sinks' slew at the slow corner is over SLEW_PS are
+# upsized one step. Leaf groups that arrive more than WINDOW_PS before the
+# mean of every sink at the slow corner get a delay buffer ahead of their
+# driver for each STEP_PS that they are early. Returns the cells changed.
+proc trim_clock {clock slew_ps window_ps step_ps buffer_cell report} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set handle [open $report a]
+  lassign [clock_groups $clock {slow fast}] groups means
+  set slow_mean [dict get $means slow]
+  set changed 0
+  set index 0
+  dict for {name group} $groups {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set slew [group_slew $group]
+    set early [expr {$slow_mean - [group_mean $group slow]}]
+    if {$slew > $slew_ps} {
+      set at [lsearch $sizes $master]
+      if {$at >= 0 && $at < [llength $sizes] - 1} {
+        set larger [lindex $sizes [expr {$at + 1}]]
+        replace_cell $inst $larger
+        puts $handle [format "slew  %-40s %.1f ps, %s to %s" $name $slew $master $larger]
+        incr changed
+      } else {
+        puts $handle [format "slew  %-40s %.1f ps, %s left as it is" $name $slew $master]
+      }
+    }
+    if {$early > $window_ps && [string match BUF* $master]} {
+      set count [expr {int(($early - $window_ps / 2.0) / $step_ps + 0.5)}]
+      set input [get_pins $name/A]
+      for {set i 0} {$i < $count} {incr i} {
+        set net [get_nets -of_objects $input]
+        insert_buffer -net $net -load_pins $input -buffer_cell $buffer_cell \
+          -buffer_name clktrim_buf_$index -net_name clktrim_net_$index
+        incr index
+      }
+      puts $handle [format "early %-40s %.1f ps before the mean, %d buffers" $name $early $count]
+      incr changed $count
+    }
+  }
+  close $handle
+  return $changed
+}
