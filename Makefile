@@ -196,6 +196,15 @@ endef
 
 $(foreach level,band demb,$(eval $(call level_rules,$(level))))
 
+# The profile revision is laid out on the base's floorplan database:
+# outline, rows, pins, macros and blockages, with the same grid.
+ifeq ($(VARIANT),profile)
+band_FLOORPLAN_SET += BASE_FLOORPLAN=build/band-base/2_floorplan.odb
+demb_FLOORPLAN_SET += BASE_FLOORPLAN=build/demb-base/2_floorplan.odb
+$(band_BUILD)/stamps/2_floorplan: build/band-base/2_floorplan.odb
+$(demb_BUILD)/stamps/2_floorplan: build/demb-base/2_floorplan.odb
+endif
+
 band: $(band_BUILD)/3_3_place_dp.odb
 
 # The top is floorplanned on the routed band's abstract and timed by its

@@ -301,7 +301,10 @@ Outline as applied
 ~~~~~~~~~~~~~~~~~~
 
 The base band is built in the proposed die (``BAND_DIE_UM_base`` in the flow
-settings; the profile revision is still sized from its own cells). The
+settings). The profile revision keeps the base's outline, rows, pins, SRAM
+placement, blockages and power grid at both levels: its floorplan stage
+reads them from the base's floorplan database instead of sizing an outline
+from its own cells, so the profile band lands near 55% in the base outline. The
 routed band reads 50.7% in it (run band-base-13: 4,289.9 um2 of cells and
 taps; ``scripts/check_levels.py``, window 50 to 52%). The top's floorplan,
 which snaps each band's origin to the 2.16 um macro grid, came out at

@@ -315,7 +315,63 @@ def demb_floorplan():
     return core
 
 
-core = band_floorplan() if level == "band" else demb_floorplan()
+def base_floorplan(path):
+    """The base revision's outline, rows, pins, macros and blockages, as they are."""
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, path)
+    base = base_db.getChip().getBlock()
+    die, core_box = base.getDieArea(), base.getCoreArea()
+    tcl(f"initialize_floorplan -die_area {{{die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}}} "
+        f"-core_area {{{core_box.xMin() / dbu} {core_box.yMin() / dbu} {core_box.xMax() / dbu} {core_box.yMax() / dbu}}} "
+        f"-site asap7sc7p5t")
+    tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+
+    for row in list(block.getRows()):
+        odb.dbRow_destroy(row)
+    for row in base.getRows():
+        site = db.findSite(row.getSite().getName()) if hasattr(db, "findSite") else None
+        if site is None:
+            site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == row.getSite().getName())
+        x, y = row.getOrigin()
+        odb.dbRow_create(block, row.getName(), site, x, y, row.getOrient(), row.getDirection(),
+                         row.getSiteCount(), row.getSpacing())
+
+    for inst in base.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        target = block.findInst(inst.getName())
+        if target is None or target.getMaster().getName() != inst.getMaster().getName():
+            raise SystemExit(f"base macro {inst.getName()} has no match in this netlist")
+        target.setOrient(inst.getOrient())
+        target.setLocation(*inst.getLocation())
+        target.setPlacementStatus(inst.getPlacementStatus())
+
+    for bterm in base.getBTerms():
+        target = block.findBTerm(bterm.getName())
+        if target is None:
+            raise SystemExit(f"base port {bterm.getName()} has no match in this netlist")
+        for pin in bterm.getBPins():
+            copy = odb.dbBPin_create(target)
+            for box in pin.getBoxes():
+                layer = db.getTech().findLayer(box.getTechLayer().getName())
+                odb.dbBox_create(copy, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            copy.setPlacementStatus(pin.getPlacementStatus())
+    if len(base.getBTerms()) != len(block.getBTerms()):
+        raise SystemExit(f"base has {len(base.getBTerms())} ports, this netlist {len(block.getBTerms())}")
+
+    for blockage in base.getBlockages():
+        box = blockage.getBBox()
+        copy = odb.dbBlockage_create(block, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if blockage.isSoft():
+            copy.setSoft()
+    return tuple(v / dbu for v in (core_box.xMin(), core_box.yMin(), core_box.xMax(), core_box.yMax()))
+
+
+# A later revision keeps the base's floorplan, from its database.
+if env.get("BASE_FLOORPLAN", "").strip():
+    core = base_floorplan(env["BASE_FLOORPLAN"])
+else:
+    core = band_floorplan() if level == "band" else demb_floorplan()
 
 # taps
 tcl(f"tapcell -distance {env['TAP_DISTANCE_UM']} -tapcell_master {env['TAP_CELL']} "
