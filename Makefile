@@ -234,6 +234,7 @@ demb: $(demb_BUILD)/2_floorplan.odb
 demb-route: $(demb_BUILD)/6_final.gds
 
 include flow/handoff.mk
+include flow/drop.mk
 
 check-floorplan: $(band_BUILD)/3_3_place_dp.odb
 	@$(band_ENV) $(OPENROAD_PY) scripts/check_floorplan.py $<
@@ -248,7 +249,6 @@ ci-flow: $(band_BUILD)/3_2_scan.odb $(demb_BUILD)/1_synth.v
 FORCE:
 
 # profile revision: the patches in eco/ applied to a copy of rtl/
-include flow/drop.mk
 .PHONY: profile-rtl model proof ci
 profile-rtl:
 	@rm -rf build/profile
@@ -326,9 +326,11 @@ flat-timing: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
 	@for run in "func SS" "func FF" "shift SS" "shift FF"; do THREADS=$(THREADS) bash scripts/flat_timing.sh $$run || exit 1; done
 
 flat-timing-fault: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
-	@if THREADS=$(THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/fault.log 2>&1; then \
-	  echo "flat timing passed a band without parasitics"; exit 1; \
-	else tail -3 build/flat/fault.log; echo "flat timing rejects a band without parasitics, as it must"; fi
+	@mkdir -p build/flat
+	@THREADS=$(THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/fault.log 2>&1; \
+	if grep '^FAIL u_band3 has [1-9][0-9]* unannotated' build/flat/fault.log; then \
+	  echo "flat timing rejects a band without parasitics, as it must"; \
+	else tail -3 build/flat/fault.log; echo "flat timing passed a band without parasitics"; exit 1; fi
 
 idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
 	@THREADS=$(THREADS) bash scripts/idle_power.sh band
@@ -336,9 +338,10 @@ idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6
 
 idle-power-fault: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef
 	@mkdir -p build/power
-	@if THREADS=$(THREADS) bash scripts/idle_power.sh band --fault-window > build/power/fault.log 2>&1; then \
-	  echo "idle power check passed the full-load window as idle"; exit 1; \
-	else grep FAIL build/power/fault.log; echo "idle power check rejects the full-load window, as it must"; fi
+	@THREADS=$(THREADS) bash scripts/idle_power.sh band --fault-window > build/power/fault.log 2>&1; \
+	if grep '^FAIL idle cell power' build/power/fault.log; then \
+	  echo "idle power check rejects the full-load window, as it must"; \
+	else tail -3 build/power/fault.log; echo "idle power check passed the full-load window as idle"; exit 1; fi
 
 outline: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 	@$(OPENROAD_PY) scripts/outline.py $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb

@@ -15,10 +15,12 @@ case $mode in func|shift) ;; *) echo "unknown mode $mode" >&2; exit 2 ;; esac
 case $corner in SS|FF) ;; *) echo "unknown corner $corner" >&2; exit 2 ;; esac
 
 variant=${VARIANT:-base}
-top_netlist=build/demb-$variant/6_final.v
-top_spef=build/demb-$variant/6_final.spef
-band_netlist=build/band-$variant/6_final.v
-band_spef=build/band-$variant/6_final.spef
+band_build=${BAND_BUILD:-build/band-$variant}
+demb_build=${DEMB_BUILD:-build/demb-$variant}
+top_netlist=$demb_build/6_final.v
+top_spef=$demb_build/6_final.spef
+band_netlist=$band_build/6_final.v
+band_spef=$band_build/6_final.spef
 fault=
 while [ $# -gt 0 ]; do
   case $1 in

@@ -110,15 +110,58 @@ set text [sta::redirect_string_end]
 set handle [open [file rootname $report_file]_annotation.txt w]
 puts -nonewline $handle $text
 close $handle
+
+# A driver with no net, or whose net reaches no other pin (no load, port or
+# hierarchical pin), has no wire to extract. Such drivers are listed in the
+# report and left out of the count, every other miss fails.
+proc unloaded {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} { return 1 }
+  set others 0
+  set iter [$net connected_pin_iterator]
+  while {[$iter has_next]} {
+    if {[$iter next] ne $pin} { incr others }
+  }
+  $iter finish
+  return [expr {$others == 0}]
+}
 set missing {}
+set unloaded_drivers {}
+set counted {}
+set listed {}
 set kind ""
 foreach line [split $text \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
     set kind [expr {$partial eq "" ? "unannotated" : "partial"}]
-  } elseif {[regexp {^ (\S+)} $line -> pin] && $kind ne ""} {
+    dict set counted $kind $count
+    dict set listed $kind 0
+  } elseif {$line eq "" || ($kind eq "partial" && [regexp {^  \S+$} $line])} {
+    # a partially annotated driver is followed by its loads without parasitics
+    continue
+  } elseif {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    fail "unparsed annotation line: $line"
+  } else {
+    dict incr listed $kind
     set level top
-    regexp {^(u_band\d)/} $pin -> level
-    dict incr missing "$level $kind"
+    regexp {^(u_band\d)/} $name -> level
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "unannotated driver $name is not a pin of the design"
+      dict incr missing "$level $kind"
+    } elseif {$kind eq "unannotated" && [unloaded $pin]} {
+      dict incr missing "$level unloaded"
+      lappend unloaded_drivers [list $level [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
+        [expr {[$pin net] eq "NULL" ? "no net" : "net without load"}]]
+    } else {
+      dict incr missing "$level $kind"
+    }
+  }
+}
+foreach kind {unannotated partial} {
+  if {![dict exists $counted $kind]} {
+    fail "annotation report has no count of $kind drivers"
+  } elseif {[dict get $counted $kind] != [dict get $listed $kind]} {
+    fail "annotation report counts [dict get $counted $kind] $kind drivers and lists [dict get $listed $kind]"
   }
 }
 
@@ -162,6 +205,8 @@ foreach {delay check} {max setup min hold} {
 
 # parasitic annotation
 foreach level [concat top $bands] {
+  set unloaded [expr {[dict exists $missing "$level unloaded"] ? [dict get $missing "$level unloaded"] : 0}]
+  figure unloaded_drivers_$level $unloaded
   set unannotated [expr {[dict exists $missing "$level unannotated"] ? [dict get $missing "$level unannotated"] : 0}]
   set partial [expr {[dict exists $missing "$level partial"] ? [dict get $missing "$level partial"] : 0}]
   figure unannotated_drivers_$level $unannotated
@@ -267,6 +312,11 @@ foreach row $rows {
   puts $handle [format "%-9s %-8s %9d %8.1f %8.1f %8.1f %8.1f" {*}$row]
 }
 puts $handle "\nport offset is the top's mean less the band's"
+puts $handle "\ndrivers without load, not counted as unannotated"
+puts $handle [format "%-8s %-32s %-20s %s" level pin cell connection]
+foreach row $unloaded_drivers {
+  puts $handle [format "%-8s %-32s %-20s %s" {*}$row]
+}
 close $handle
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file

@@ -18,7 +18,8 @@ done
 variant=${VARIANT:-base}
 threads=${THREADS:-4}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-stage=${STAGE_DIR:-build/$level-$variant}
+band_build=${BAND_BUILD:-build/band-$variant}
+demb_build=${DEMB_BUILD:-build/demb-$variant}
 out=build/power/$level-$variant$([ $fault = 1 ] && echo -fault || true)
 mkdir -p "$out"
 
@@ -32,19 +33,25 @@ case $level in
   band)
     design=demb_band
     scope=demb_tb/dut/u_band0
+    stage=$band_build
     netlist=$stage/6_final.v
     sim_netlists=$netlist
     macros="fakeram_256x64"
     view_libs=""
+    # the band's own cells and nets have names that begin with an underscore,
+    # which Verilator leaves out of the dump unless asked
+    trace_options=--trace-underscore
     ;;
   demb)
     design=demb
     scope=demb_tb/dut
+    stage=$demb_build
     netlist=$stage/6_final.v
     # the bands run as their netlist and are analysed as their timing view
-    sim_netlists="$netlist build/band-$variant/6_final.v"
+    sim_netlists="$netlist $band_build/6_final.v"
     macros="fakeram_32x46"
-    view_libs=build/band-$variant/views/demb_band_TT.lib
+    view_libs=$band_build/views/demb_band_TT.lib
+    trace_options=
     ;;
   *) echo "level is band or demb" >&2; exit 2 ;;
 esac
@@ -62,13 +69,27 @@ for vt in LVT RVT SLVT; do
     libs="$libs $lib"
   done
 done
-for macro in $macros; do
-  libs="$libs $lib_dir/$macro.lib"
-done
-libs="$libs $view_libs"
 mkdir -p "$out/lib"
 for lib in $libs; do
   zcat -f "$lib" > "$out/lib/$(basename "${lib%.gz}")"
+done
+
+# SRAM and band views for the power analysis
+# OpenSTA seeds activity at timing roots and register outputs only, so the
+# outputs of these cells (no function) and every pin fed from them alone would
+# read zero activity whatever the dump says. Their clock-to-output arcs are
+# dropped, which makes the outputs roots that take the dump's activity.
+macro_libs=""
+for macro in $macros; do
+  macro_libs="$macro_libs $lib_dir/$macro.lib"
+done
+power_libs=$libs
+for lib in $macro_libs $view_libs; do
+  name=$(basename "${lib%.gz}" .lib)
+  zcat -f "$lib" > "$out/lib/$name.lib"
+  python3 scripts/idle_power.py macro-lib "$out/lib/$name.lib" "$out/lib/${name}_power.lib" > /dev/null \
+    || fail "power view of $name"
+  power_libs="$power_libs $out/lib/${name}_power.lib"
 done
 (
   cd "$out/lib"
@@ -88,7 +109,7 @@ for file in $sim_netlists; do
   sim_files="$sim_files $out/sim_$(basename "$(dirname "$file")").v"
 done
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['bench']['files']))")
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$threads" --trace \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$threads" --trace $trace_options \
   --top-module demb_tb -Mdir "$out/obj" -o demb_tb \
   "$out/cells.v" scripts/idle_power_bench.sv $sim_files rtl/sim/fakeram_256x64.v rtl/sim/fakeram_32x46.v \
   rtl/clock_gate.sv $bench_files > "$out/verilate.log" 2>&1 || fail "bench build, see $out/verilate.log"
@@ -102,7 +123,7 @@ run() {
   to=$(python3 scripts/idle_power.py figure "$out/$test.log" "$end") || fail "run $test"
   "$out/obj/demb_tb" +test=$test +period_ns=0.889 +dump_file="$out/$test.vcd" +dump_from_ns="$from" \
     > "$out/${test}_dump.log" 2>&1 || fail "dump of $test, see $out/${test}_dump.log"
-  python3 scripts/idle_power.py window "$out/$test.vcd" "$from" "$to" "$out/$test.window.vcd" || fail "window of $test"
+  python3 scripts/idle_power.py window "$out/$test.vcd" "$scope" "$from" "$to" "$out/$test.window.vcd" || fail "window of $test"
   rm -f "$out/$test.vcd"
 }
 run workload frames_start_ns frames_end_ns
@@ -117,7 +138,7 @@ fi
 
 # power of each window
 analyse() {
-  POWER_LIBS="$libs" POWER_NETLIST=$netlist POWER_DESIGN=$design POWER_SDC=constraints/${level}_func.sdc \
+  POWER_LIBS="$power_libs" POWER_NETLIST=$netlist POWER_DESIGN=$design POWER_SDC=constraints/${level}_func.sdc \
     POWER_SPEF=$stage/6_final.spef POWER_SCOPE=$scope POWER_VCD=$1 \
     sta -no_init -no_splash -threads "$threads" -exit scripts/idle_power.tcl > "$2" 2>&1 || fail "power, see $2"
 }

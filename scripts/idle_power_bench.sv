@@ -2,7 +2,7 @@
 
 // latch_posedge_precontrol, which yosys can't import from the Liberty
 // statetable
-module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+module clock_gate_model (input CLK, input ENA, input SE, output GCLK);
   reg open;
   always @(CLK or ENA or SE)
     if (!CLK)
@@ -10,30 +10,70 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
   assign GCLK = CLK & open;
 endmodule
 
+// every drive and threshold of the kit's gate
 module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-  reg open;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open = ENA | SE;
-  assign GCLK = CLK & open;
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
 endmodule
 
 module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
-  reg open;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open = ENA | SE;
-  assign GCLK = CLK & open;
+  clock_gate_model u_gate (.*);
 endmodule
 
-// the SRAM enable gates, the same function in a stronger drive
+module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx2_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx3_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx3_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx3_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx4_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
 module ICGx4_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx4_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx5_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx5_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
+endmodule
+
+module ICGx5_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  clock_gate_model u_gate (.*);
 endmodule
 
 // The dump starts at +dump_from_ns= so that the table loads before the
 // window stay out of the file. Verilator dumps the whole design whatever
-// scope is named, and read_vcd -scope picks the level out.
+// scope is named, and the window keeps the analysed level alone.
 module idle_power_dump;
   string file;
   real from_ns;
