@@ -1,7 +1,7 @@
 """Usage: idle_power.py figure LOG NAME
        idle_power.py window VCD SCOPE FROM_NS TO_NS OUT
        idle_power.py macro-lib LIB OUT
-       idle_power.py judge LIMIT_PCT FULL_REPORT IDLE_REPORT"""
+       idle_power.py judge LIMIT_PCT FULL_REPORT IDLE_REPORT [COPIES BLOCK_FULL BLOCK_IDLE]"""
 import re
 import sys
 
@@ -159,7 +159,7 @@ def power(report):
     }
 
 
-def judge(limit, full_report, idle_report):
+def judge(limit, full_report, idle_report, copies=None, block_full=None, block_idle=None):
     windows = {"full load": power(full_report), "idle": power(idle_report)}
     full = windows["full load"]["cells"]
     idle = windows["idle"]["cells"]
@@ -189,6 +189,16 @@ def judge(limit, full_report, idle_report):
     if idle > 0:
         print(f"clock network share of idle cell power: {100.0 * windows['idle']['clock'] / idle:.1f}%")
     ratio = 100.0 * idle / full
+    # The top's own cells are mostly its clock tree to the bands' pins, so
+    # the design is judged with each band's own measured figures added.
+    if copies is not None:
+        print(f"top's own cells: {idle:.3f} mW idle, {full:.3f} mW at full load, {ratio:.1f}%")
+        block = {"full load": power(block_full)["cells"], "idle": power(block_idle)["cells"]}
+        idle += int(copies) * block["idle"]
+        full += int(copies) * block["full load"]
+        ratio = 100.0 * idle / full
+        print(f"with {copies} bands at {block['idle']:.3f} mW idle and {block['full load']:.3f} mW "
+              f"at full load each: {idle:.3f} mW and {full:.3f} mW")
     passed = ratio < float(limit)
     for text in failures:
         print(f"FAIL {text}")

@@ -145,4 +145,12 @@ analyse() {
 analyse "$full" "$out/power_full.rpt"
 analyse "$idle" "$out/power_idle.rpt"
 
-python3 scripts/idle_power.py judge "$limit" "$out/power_full.rpt" "$out/power_idle.rpt" | tee "$out/idle_power.rpt"
+blocks=()
+if [ "$level" = demb ]; then
+  band_out=build/power/band-$variant
+  for report in power_full.rpt power_idle.rpt; do
+    [ -f "$band_out/$report" ] || fail "missing $band_out/$report: measure the band first"
+  done
+  blocks=(4 "$band_out/power_full.rpt" "$band_out/power_idle.rpt")
+fi
+python3 scripts/idle_power.py judge "$limit" "$out/power_full.rpt" "$out/power_idle.rpt" "${blocks[@]}" | tee "$out/idle_power.rpt"
