@@ -326,6 +326,70 @@ way, placed in the east column between the south strip and the band, because
 the return from the north band cannot reach the south strip in one cycle
 after the band's output budget.
 
+Clock tree
+----------
+
+Band
+~~~~
+
+``clk_core`` enters mid-height on the east edge, where a BUFx16f root buffer
+sits beside the pin, so that the pin drives one input and not the whole
+root net. The trunk and branches are built by the tree builder with clock
+wires estimated on M5, routed on M3 to M6. Every clock gate is low threshold:
+the root gate is an ICGx4 and each enable gate an ICGx2. Synthesis puts most
+enable gates below the root gate. The flow moves each of them onto the free
+clock, beside the root gate, and ANDs the root enable into its own enable.
+Both latches hold their enables through the same low phase, so every
+register sees the same edges, and every gated register is then one gate
+deep. The SRAM enable gates stay below the root gate, as in the RTL, beside
+each SRAM's clock pin. Leaves hold at most 20 sinks within 30 um.
+
+After the build, leaf groups that arrive more than 15 ps before the mean of
+all sinks at SS get one BUFx2 ahead of their driver for each 20 ps. Leaves
+whose estimated slew at SS is over 55 ps are upsized up to a BUFx16f and then
+split into a nearer and a farther half, each behind a BUFx8 at its centroid.
+The estimate is set low because a leaf estimated at 76 ps read 88.9 ps at TT
+once routed, against the 60 ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion at SS, ps
+     - Insertion at FF, ps
+     - Port registers' mean at SS, ps
+   * - band-base-13 (builder alone)
+     - 430.9 to 541.2
+     - 235.9 to 318.9
+     - 454.8
+   * - band-base-14 (plan, final)
+     - 272.3 to 339.0, mean 294.8
+     - 162.3 to 200.4, mean 177.6
+     - 279.4
+
+Top
+~~~
+
+The top's clock tree is built to the bands' clock pins first. The top's own
+registers are then delayed to each band's pin arrival plus that band's
+insertion delay, taken from the routed band's timing views (written one
+corner per session, without a driving cell on the clock), within 20 ps at SS
+and FF. The band's port budgets are derived from the top's in the budget
+notes.
+
+As built, the tree builder places the top's registers after each band's
+pin arrival plus the insertion it reads from the view, and overshoots; the
+flow then puts delay buffers in front of each band's clock pin until the two
+meet within 10 ps, weighing both corners (``flow/balance.tcl``). Each edge
+SRAM's enable gate is hung on the net of the free ``clk_core`` tree whose
+arrival plus the gate's own delay is nearest the registers' mean, so that the
+SRAMs are clocked with the registers that write and read them. In both
+levels each SRAM's enable gate sits beside the SRAM's clock pin as an ICGx4.
+On the final top (demb-base-14) bands 0 to 2 meet R6 by their views and
+band 3 misses by 44.2 ps at SS; flat timing shows the bands' port registers
+later than the top's, since a view's insertion is the mean of its least and
+greatest clock paths rather than of the port registers.
+
 Power
 -----
 
@@ -368,26 +432,6 @@ Each crossing between ``clk_core`` and ``clk_cfg`` is bounded at one
 false path. The only crossing signals are the reset pins into their
 synchronizers, the register request, done and out-of-reset flags, and the
 held address, data and read data behind them.
-
-The top's clock tree is built to the bands' clock pins first. The top's own
-registers are then delayed to each band's pin arrival plus that band's
-insertion delay, taken from the routed band's timing views (written one
-corner per session, without a driving cell on the clock), within 20 ps at SS
-and FF. The band's port budgets are derived from the top's in the budget
-notes.
-
-As built, the tree builder places the top's registers after each band's
-pin arrival plus the insertion it reads from the view, and overshoots; the
-flow then puts delay buffers in front of each band's clock pin until the two
-meet within 10 ps, weighing both corners (``flow/balance.tcl``). Each edge
-SRAM's enable gate is hung on the net of the free ``clk_core`` tree whose
-arrival plus the gate's own delay is nearest the registers' mean, so that the
-SRAMs are clocked with the registers that write and read them. In both
-levels each SRAM's enable gate sits beside the SRAM's clock pin as an ICGx4.
-On the final top (demb-base-14) bands 0 to 2 meet R6 by their views and
-band 3 misses by 44.2 ps at SS; flat timing shows the bands' port registers
-later than the top's, since a view's insertion is the mean of its least and
-greatest clock paths rather than of the port registers.
 
 Verification
 ------------

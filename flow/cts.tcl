@@ -69,6 +69,18 @@ if {$::env(BLOCK_VIEWS) eq ""} {
     if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       continue
     }
+    # An SRAM's gate stays below the root gate: sign-off's equivalence
+    # compares an SRAM's clock pin as a function, and with the root enable
+    # moved into its enable it failed on all four (band-base-14).
+    set macro_load 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_load 1
+      }
+    }
+    if {$macro_load} {
+      continue
+    }
     set enable_pin [$gate findITerm ENA]
     set enable [$enable_pin getNet]
     set and [odb::dbInst_create $block $and_master clock_enable_and_$index]

@@ -33,7 +33,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# hold
+# The route is planned afresh first: the resizer's moves report every
+# change to the global router, which crashed without routes (demb-base-15).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+global_route -start_incremental
+
+# Setup by sizing and threshold swaps only, then hold: the routed top read
+# -17.7 ps at SS against -4.8 ps at global route (demb-base-15), and buffering
+# here would need the global routes that the resizer cannot rebuild.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5
 
 # The hold buffers load the scan enable and other long nets: band-base-13
@@ -53,10 +65,20 @@ proc electrical_violators {} {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      continue
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no pin or port $name"
+      }
+      set net [get_nets [[$bterm getNet] getName]]
+    } else {
+      set net [get_nets -of_objects $pin]
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne ""} {
       dict set drivers [get_full_name [$driver instance]] [get_full_name $driver]
+    } else {
+      set bterm [lindex [[sta::sta_to_db_net $net] getBTerms] 0]
+      dict set drivers port:[$bterm getName] ""
     }
   }
   return $drivers
@@ -69,6 +91,18 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   dict for {name pin} $drivers {
+    # an input port's net gets a buffer beside the port
+    if {[string match port:* $name]} {
+      set bterm [[ord::get_db_block] findBTerm [string range $name 5 end]]
+      set net [get_nets [[$bterm getNet] getName]]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+        -buffer_name eco_portbuf_$round -net_name eco_portnet_$round
+      continue
+    }
     set master [get_property [get_cells $name] ref_name]
     if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
       set at [lsearch $buffer_sizes $size]
@@ -76,7 +110,14 @@ for {set round 0} {$round < 4} {incr round} {
         replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$at + 1}]]_ASAP7_75t_$flavour
       }
     } else {
-      insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_TAG)
+      # named, since an unnamed insert_buffer crashed at the top (demb-base-15)
+      set net [get_nets -of_objects [get_pins $pin]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_buf_$round -net_name eco_net_$round
     }
   }
 }
@@ -95,6 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $changed]} {
+  global_route -end_incremental
   set handle [open $report a]
   puts $handle "eco: no hold miss within the ${margin} ps margin and no electrical miss, database unchanged"
   close $handle
@@ -119,10 +161,7 @@ foreach inst $changed {
     }
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+global_route -end_incremental
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

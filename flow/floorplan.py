@@ -346,7 +346,9 @@ def base_floorplan(path):
         target.setLocation(*inst.getLocation())
         target.setPlacementStatus(inst.getPlacementStatus())
 
-    for bterm in base.getBTerms():
+    # supply pins come from the grid, built below as in the base
+    signal_ports = [b for b in base.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+    for bterm in signal_ports:
         target = block.findBTerm(bterm.getName())
         if target is None:
             raise SystemExit(f"base port {bterm.getName()} has no match in this netlist")
@@ -356,8 +358,8 @@ def base_floorplan(path):
                 layer = db.getTech().findLayer(box.getTechLayer().getName())
                 odb.dbBox_create(copy, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
             copy.setPlacementStatus(pin.getPlacementStatus())
-    if len(base.getBTerms()) != len(block.getBTerms()):
-        raise SystemExit(f"base has {len(base.getBTerms())} ports, this netlist {len(block.getBTerms())}")
+    if len(signal_ports) != len(block.getBTerms()):
+        raise SystemExit(f"base has {len(signal_ports)} signal ports, this netlist {len(block.getBTerms())}")
 
     for blockage in base.getBlockages():
         box = blockage.getBBox()

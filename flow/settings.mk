@@ -86,18 +86,20 @@ HOLD_MARGIN_PS = 15
 # band clock plan (doc/spec.rst, Clock tree): gates in low threshold, the
 # root gate sized for its branch, leaves of up to 20 sinks within 30 um, a
 # root buffer at the clock pin, then early leaf groups delayed in 20 ps steps
-# to within 15 ps of the mean and leaves over 70 ps of estimated slew at SS
-# upsized
+# to within 15 ps of the mean, and leaves over 55 ps of estimated slew at SS
+# upsized up to a BUFx16f and then split in two. A leaf estimated at 76 ps
+# at SS read 88.9 ps at TT once routed (band-base-14), against 60.
 band_CTS_CLUSTER_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 30
 demb_CTS_CLUSTER_ARGS =
 CLOCK_GATE_SIZED = ICGx2_ASAP7_75t_L
 CLOCK_ROOT_GATE = ICGx4_ASAP7_75t_L
 CLOCK_ENABLE_AND = AND2x2_ASAP7_75t_L
 CLOCK_PIN_BUF = BUFx16f_ASAP7_75t_L
-CLOCK_TRIM_SLEW_PS = 70
+CLOCK_TRIM_SLEW_PS = 55
 CLOCK_TRIM_WINDOW_PS = 15
 CLOCK_TRIM_STEP_PS = 20
 CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
+CLOCK_SPLIT_CELL = BUFx8_ASAP7_75t_L
 # each SRAM's own enable gate, sized for the SRAM's 25 fF clock pin
 SRAM_GATE_CELL = ICGx4_ASAP7_75t_R
 # delay buffer in front of a band's clock pin at the top (flow/balance.tcl)
