@@ -289,7 +289,8 @@ ci:
 .PHONY: signoff own-checks check-levels check-levels-fault scan-shift scan-shift-fault \
 	xcheck xcheck-fault flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault
 OWN_CHECKS = check-levels check-levels-fault scan-shift scan-shift-fault xcheck xcheck-fault \
-	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault
+	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault \
+	handoff-sdc-fault $(if $(filter profile,$(VARIANT)),check-frozen check-frozen-fault)
 
 check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 	@$(OPENROAD_PY) scripts/check_levels.py $(band_BUILD)/6_final.odb
@@ -348,15 +349,18 @@ outline: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 
 # the top must carry the band's measured power in its drop analysis
 band-power: build/signoff/band-$(VARIANT)/report.json
-	@$(PYTHON) scripts/check_band_power.py signoff/demb.toml $<
+	@$(PYTHON) scripts/check_band_power.py $(call signoff_config,demb) $<
+
+# each revision has its own sign-off configuration
+signoff_config = signoff/$(1)$(if $(filter profile,$(VARIANT)),_profile).toml
 
 build/signoff/band-$(VARIANT)/report.json: band-route
-	-signoff run signoff/band.toml -j $(THREADS) -D variant=$(VARIANT)
+	-signoff run $(call signoff_config,band) -j $(THREADS)
 
 # every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks; every step runs and the failures are listed
 signoff: views build/signoff/band-$(VARIANT)/report.json
-	-signoff run signoff/demb.toml -j $(THREADS) -D variant=$(VARIANT)
+	-signoff run $(call signoff_config,demb) -j $(THREADS)
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check THREADS=$(THREADS); then echo "PASS $$check"; \
 	  else echo "FAIL $$check"; failed=1; fi; done; exit $$failed

@@ -371,24 +371,25 @@ Top
 ~~~
 
 The top's clock tree is built to the bands' clock pins first. The top's own
-registers are then delayed to each band's pin arrival plus that band's
-insertion delay, taken from the routed band's timing views (written one
-corner per session, without a driving cell on the clock), within 20 ps at SS
-and FF. The band's port budgets are derived from the top's in the budget
+registers are then delayed to each band's pin arrival plus the mean clock
+arrival at that band's port registers, within 20 ps at SS and FF. That mean
+is measured on the routed band in the session that writes each timing view
+(one corner per session, without a driving cell on the clock) and kept
+beside the view (``views/demb_band_CORNER.clock``). A view's own insertion,
+the mean of its least and greatest clock paths, is not used: on
+band-base-13 it was about 486 ps at SS against 454.8 ps at the port
+registers. The band's port budgets are derived from the top's in the budget
 notes.
 
 As built, the tree builder places the top's registers after each band's
-pin arrival plus the insertion it reads from the view, and overshoots; the
-flow then puts delay buffers in front of each band's clock pin until the two
-meet within 10 ps, weighing both corners (``flow/balance.tcl``). Each edge
-SRAM's enable gate is hung on the net of the free ``clk_core`` tree whose
-arrival plus the gate's own delay is nearest the registers' mean, so that the
-SRAMs are clocked with the registers that write and read them. In both
-levels each SRAM's enable gate sits beside the SRAM's clock pin as an ICGx4.
-On the final top (demb-base-14) bands 0 to 2 meet R6 by their views and
-band 3 misses by 44.2 ps at SS; flat timing shows the bands' port registers
-later than the top's, since a view's insertion is the mean of its least and
-greatest clock paths rather than of the port registers.
+pin arrival plus that mean, and overshoots; the flow then puts delay buffers
+in front of each band's clock pin until the two meet within 10 ps, weighing
+both corners (``flow/balance.tcl``). Each edge SRAM's enable gate is hung on
+the net of the free ``clk_core`` tree whose arrival plus the gate's own
+delay is nearest the registers' mean, so that the SRAMs are clocked with the
+registers that write and read them. In both levels each SRAM's enable gate
+sits beside the SRAM's clock pin as an ICGx4. The top's leaves are then
+trimmed as the band's are.
 
 Power
 -----

@@ -42,9 +42,9 @@ $$($(1)_OUT)_$(2).lib: $$($(1)_OUT)_$(2).spef
 endef
 
 # The SDC is written with the sign-off tool's port budget references
-# resolved, then read back in a session of its own without the sign-off tool's procedures, where
-# it must give the slack of the project's constraints, worst of all paths and
-# of the port paths.
+# resolved, then read back in a session of its own without that tool's
+# procedures, where it must give the slack of the project's constraints,
+# worst of all paths and of the port paths.
 define handoff_mode
 $$($(1)_OUT)_$(3)_$(2).sdc: $$($(1)_OUT)_$(2).spef constraints/$(1)_$(3).sdc flow/handoff_sdc.tcl
 	@echo "== $(1) hand-off constraints $(3) $(2)"

@@ -69,3 +69,7 @@ demb-base-14,demb,base,cts,0.0,0.0,9.8,,,1013.1,4.4
 demb-base-14,demb,base,grt,0.0,0.0,9.8,0,,1023.3,4.5
 demb-base-14,demb,base,eco_extracted,-18.5,-18.8,-14.1,,0,1023.3,4.5
 demb-base-14,demb,base,final,-21.4,-24.2,7.0,0,0,1029.0,4.5
+band-base-14,band,base,cts,0.0,0.0,14.2,,,4249.4,50.2
+band-base-14,band,base,grt,0.0,0.0,15.0,0,,4261.6,50.4
+band-base-14,band,base,eco_extracted,0.0,0.0,8.6,,0,4261.6,50.4
+band-base-14,band,base,final,0.0,0.0,13.9,0,0,4270.2,50.5

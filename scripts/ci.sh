@@ -35,9 +35,8 @@ group_demb() {
   step signoff-demb signoff run signoff/demb.toml -j "$threads" \
     --only lock,design,bench,coverage,mutants --out build/ci/signoff-demb
   step profile-rtl make profile-rtl
-  step signoff-demb-profile signoff run signoff/demb.toml -D variant=profile \
-    -D design=designs/demb-profile.json -j "$threads" --only lock,design,bench \
-    --out build/ci/signoff-demb-profile
+  step signoff-demb-profile signoff run signoff/demb_profile.toml -j "$threads" \
+    --only lock,design,bench --out build/ci/signoff-demb-profile
 }
 
 # group 3: flow through global placement, its checks, and early sign-off
