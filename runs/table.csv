@@ -73,3 +73,7 @@ band-base-14,band,base,cts,0.0,0.0,14.2,,,4249.4,50.2
 band-base-14,band,base,grt,0.0,0.0,15.0,0,,4261.6,50.4
 band-base-14,band,base,eco_extracted,0.0,0.0,8.6,,0,4261.6,50.4
 band-base-14,band,base,final,0.0,0.0,13.9,0,0,4270.2,50.5
+band-base-15,band,base,cts,0.0,0.0,14.5,,,4236.7,50.1
+band-base-15,band,base,grt,0.0,0.0,15.0,0,,4251.1,50.3
+band-base-15,band,base,eco_extracted,0.0,0.0,2.9,,0,4251.1,50.3
+band-base-15,band,base,final,0.0,0.0,13.5,0,0,4260.3,50.4
