@@ -292,8 +292,9 @@ OWN_CHECKS = check-levels check-levels-fault scan-shift scan-shift-fault xcheck 
 	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault \
 	handoff-sdc-fault $(if $(filter profile,$(VARIANT)),check-frozen check-frozen-fault)
 
+# the profile fills the base's outline to about 55%
 check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
-	@$(OPENROAD_PY) scripts/check_levels.py $(band_BUILD)/6_final.odb
+	@$(OPENROAD_PY) scripts/check_levels.py $(band_BUILD)/6_final.odb $(if $(filter profile,$(VARIANT)),--util-target 55)
 	@$(OPENROAD_PY) scripts/check_levels.py $(demb_BUILD)/6_final.odb
 
 check-levels-fault: $(band_BUILD)/3_3_place_dp.odb $(demb_BUILD)/2_floorplan.odb

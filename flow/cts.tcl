@@ -197,6 +197,16 @@ foreach clock [dict keys [::clock_arrival::latencies [::clock_arrival::macros]]]
     }
   }
 }
+
+# The trim delays the top's early leaves, which moves its registers' mean
+# later: u_band3's target then lay 20.6 ps early at SS (demb-base-16), so
+# the bands are balanced again.
+if {$::env(BLOCK_VIEWS) ne ""} {
+  balance_bands $::env(BLOCK_VIEWS) $::env(CLOCK_BALANCE_CELL) 10 8 $::env(REPORT_DIR)/4_cts_balance_trimmed.rpt
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
+
 report_stage $report "clock tree"
 report_corners $report
 report_clock_insertion $report

@@ -28,9 +28,47 @@ report_corners $report
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_MARGIN_PS)
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# R6 on the extracted parasitics. The tree step balances the bands on
+# estimated wires, and the routed top's registers came out up to 22.0 ps
+# before a band's target at SS (demb-base-16), so a band whose offset is
+# beyond 10 ps, on the mean of both corners, loses one of its delay buffers
+# or gains one.
+if {$::env(BLOCK_VIEWS) ne ""} {
+  source flow/balance.tcl
+  set handle [open $::env(REPORT_DIR)/5_3_eco_balance.rpt w]
+  dict for {name corners} [band_offsets $::env(BLOCK_VIEWS)] {
+    set offset [expr {([dict get $corners slow] + [dict get $corners fast]) / 2.0}]
+    set driver [[[$block findInst $name] findITerm clk_core] getNet]
+    set driver [[$driver getFirstOutput] getInst]
+    set action "left as it is"
+    if {$offset < -10.0 && [string match clkbal_buf_* [$driver getName]]} {
+      set action "[$driver getName] removed"
+      set input [[$driver findITerm A] getNet]
+      set output [[$driver findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    } elseif {$offset > 10.0} {
+      set action "one buffer added"
+      set tag [string map {/ _} $name]
+      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins $name/clk_core] \
+        -buffer_name clkbal_buf_${tag}_eco -net_name clkbal_net_${tag}_eco
+    }
+    puts $handle [format "%-8s offset slow %6.1f fast %6.1f ps, %s" $name \
+      [dict get $corners slow] [dict get $corners fast] $action]
+  }
+  close $handle
 }
 
 # The route is planned afresh first: the resizer's moves report every
