@@ -78,3 +78,19 @@ tee -q -o $reports/synth_stat.json stat -json {*}$lib_args
 check -assert -mapped
 
 write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v
+
+# A black box's instance takes the module's defaults, as the RTL leaves it,
+# but the writer repeats them as an override, which the back end's netlist
+# reader refuses (the profile band's SEGMENTS), so they are dropped.
+set handle [open $out/1_synth.v]
+set netlist [read $handle]
+close $handle
+foreach module $::env(BLACKBOXES) {
+  regsub -all "\n(  $module) #\\(\n(?:    \\.\[A-Za-z_0-9\]+\\(\[^\n\]*\\),?\n)+  \\)" $netlist "\n\\1" netlist
+  if {[regexp "\n  $module #\\(" $netlist]} {
+    error "synth: an override of $module is left in the netlist"
+  }
+}
+set handle [open $out/1_synth.v w]
+puts -nonewline $handle $netlist
+close $handle
