@@ -355,7 +355,8 @@ band-power: build/signoff/band-$(VARIANT)/report.json
 # each revision has its own sign-off configuration
 signoff_config = signoff/$(1)$(if $(filter profile,$(VARIANT)),_profile).toml
 
-build/signoff/band-$(VARIANT)/report.json: band-route
+# the band's own run is made once, not on every check that reads it
+build/signoff/band-$(VARIANT)/report.json: | band-route
 	-signoff run $(call signoff_config,band) -j $(THREADS)
 
 # every level from a clean checkout to GDS, the sign-off command on each,

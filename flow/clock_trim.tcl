@@ -134,8 +134,18 @@ proc trim_clock {clock slew_ps window_ps step_ps buffer_cell report} {
       set input [get_pins $name/A]
       for {set i 0} {$i < $count} {incr i} {
         set net [get_nets -of_objects $input]
-        insert_buffer -net $net -load_pins $input -buffer_cell $buffer_cell \
-          -buffer_name clktrim_buf_$index -net_name clktrim_net_$index
+        set command [list insert_buffer -net $net -load_pins $input -buffer_cell $buffer_cell \
+          -buffer_name clktrim_buf_$index -net_name clktrim_net_$index]
+        # At the profile top the estimate went stale on a net changed earlier
+        # in the round (EST-0104): estimate again and retry once.
+        if {[catch $command message]} {
+          if {![string match *EST-0104* $message]} {
+            error $message
+          }
+          puts $handle "estimate refreshed before [get_full_name $input]"
+          estimate_parasitics -placement
+          eval $command
+        }
         incr index
       }
       puts $handle [format "early %-40s %.1f ps before the mean, %d buffers" $name $early $count]

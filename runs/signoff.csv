@@ -17,22 +17,40 @@ band-base,setup_slack_ns,0.00707
 band-base,synth_cells,27465
 band-base,timed_endpoints,13034
 band-base,wire_length_um,136110
+band-profile,bench_bins_per_cycle,8
+band-profile,bench_frames_end_ns,293106
+band-profile,bench_frames_start_ns,288538
+band-profile,bench_idle_end_ns,291677
+band-profile,bench_idle_start_ns,289009
+band-profile,bench_latency_cycles,14
+band-profile,cell_area_um2,4515.54
+band-profile,core_area_um2,11267.4
+band-profile,die_area_um2,11759.6
+band-profile,excepted_endpoints,0
+band-profile,exceptions,4
+band-profile,hold_slack_ns,0.013434
+band-profile,period_ns,0.889
+band-profile,power_mw,42.8221
+band-profile,setup_slack_ns,0.03006
+band-profile,synth_cells,29223
+band-profile,timed_endpoints,14620
+band-profile,wire_length_um,141187
 demb-base,bench_bins_per_cycle,8
 demb-base,bench_frames_end_ns,293106
 demb-base,bench_frames_start_ns,288538
 demb-base,bench_idle_end_ns,291677
 demb-base,bench_idle_start_ns,289009
 demb-base,bench_latency_cycles,14
-demb-base,cell_area_um2,836.236
+demb-base,cell_area_um2,1026.02
 demb-base,core_area_um2,70394.6
 demb-base,die_area_um2,71593.6
 demb-base,excepted_endpoints,348
 demb-base,exceptions,16
-demb-base,hold_slack_ns,0.009681
+demb-base,hold_slack_ns,0.00689
 demb-base,max_delays_ns,10.889
 demb-base,period_ns,0.889
-demb-base,power_mw,192.311
-demb-base,setup_slack_ns,-0.021372
-demb-base,synth_cells,4750
-demb-base,timed_endpoints,5212
-demb-base,wire_length_um,119175
+demb-base,power_mw,192.991
+demb-base,setup_slack_ns,0.008405
+demb-base,synth_cells,5518
+demb-base,timed_endpoints,6476
+demb-base,wire_length_um,123447

@@ -77,3 +77,12 @@ band-base-15,band,base,cts,0.0,0.0,14.5,,,4236.7,50.1
 band-base-15,band,base,grt,0.0,0.0,15.0,0,,4251.1,50.3
 band-base-15,band,base,eco_extracted,0.0,0.0,2.9,,0,4251.1,50.3
 band-base-15,band,base,final,0.0,0.0,13.5,0,0,4260.3,50.4
+demb-base-15,demb,base,cts,0.0,0.0,15.0,,,1230.6,5.4
+demb-base-15,demb,base,grt,-4.8,-28.1,4.9,0,,1260.3,5.5
+demb-base-16,demb,base,cts,0.0,0.0,14.1,,,1203.7,5.2
+demb-base-16,demb,base,grt,0.0,0.0,8.3,0,,1214.4,5.3
+demb-base-16,demb,base,eco_extracted,0.0,0.0,-16.6,,0,1214.4,5.3
+demb-base-16,demb,base,final,0.0,0.0,6.6,0,0,1219.7,5.3
+demb-base-17,demb,base,eco_extracted,0.0,0.0,-16.6,,0,1214.4,5.3
+demb-base-17,demb,base,final,0.0,0.0,6.9,0,0,1218.8,5.3
+band-profile-1,band,profile,final,0.0,0.0,13.4,0,0,4575.1,54.1
