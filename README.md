@@ -14,75 +14,66 @@ position.
 
 ![routed band](doc/images/band_routed.png)
 
-The routed base band (153.36 x 76.68 um, the outline proposed at RTL
-freeze): the four 256x64 table SRAMs along the north edge, each bank's pair
-facing across a channel with its enable gates beside the SRAMs' clock pins,
-the logic below and the ports on the west and east edges (run band-base-13).
-The routed top is in `doc/images/demb_routed.png` (run demb-base-14).
+The routed base band (153.36 x 76.68 um, run band-base-15): the four 256x64
+table SRAMs along the north edge, the logic below, the inputs on the west
+edge and the outputs, clock and configuration pins on the east edge. The
+routed top is in `doc/images/demb_routed.png`.
 
-**The design is not signed off.** Both levels of the base revision are
-routed, streamed and put through a full sign-off run in func and shift mode.
-The band's run (band-base-13) ends SIGNOFF OPEN: 25 checks pass, setup and
-hold among them, and port skew, clock slew, one scan enable pin and IR drop
-are open. The top's run (demb-base-14) also ends SIGNOFF OPEN: 25 checks
-pass, hold, crossings, LVS, DRC, routing, equivalence and the gate-level
-bench among them, and it misses setup by 21.4 ps at SS on three clock-gate
-enables, with port skew, slew and IR drop open. Every open
-item is listed in `signoff/pending`.
+## Status
 
-**RTL freeze** was declared at commit ae08d43. One RTL change followed, with
-its reason from a report: commit 731385b makes the stitcher's band valid and
-start bits select between increments computed from the registers, since as
-carry inputs they missed setup by 194 ps after the top's clock tree. From
-here on, an RTL change needs a reason from a report, a review or a failing
-test, given in its commit message.
+| Level and revision | Run | Sign-off verdict | Commit |
+|---|---|---|---|
+| band, base | band-base-15 | **SIGNOFF PASS**, 29 checks | 6b6a0e4 (records 7c22d1a) |
+| band, profile | band-profile-1 | **SIGNOFF PASS**, 29 checks, frozen against band-base-15 | 6b6a0e4 |
+| top, base | demb-base-17 | not signed off: 27 checks pass, drop open (reason 'tool:', see below); `levels` failed in that run because the band's own run was being repeated at the time | ede3868 |
+| top, profile | demb-profile-1 | not signed off: laid out after the base, see Open items | |
+
+RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
+with its reason from a report: 731385b (the stitcher's band valid and start
+bits select precomputed increments) and 0c74569 (a register stage per band
+on the configuration bus, since the north band's return missed setup by
+21.4 ps on demb-base-14).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | base | profile | Run and commit |
 |---|---|---|---|---|
-| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 cycles | bench `+test=workload` | 731385b |
-| throughput, input bins accepted per cycle | 8 | 8.0 | bench `+test=workload` | 731385b |
-| band setup and hold at SS and FF, routed and extracted (sign-off) | 0 ps | +6.8 ps and +7.6 ps | band-base-13 | f6fc085 |
-| band DRC, LVS, routing, equivalence, gate-level bench, crossings | clean | pass | band-base-13 sign-off | f6fc085 |
-| band port skew at SS | at most 44.45 ps | 68.7 ps | band-base-13 sign-off | f6fc085 |
-| band clock pin slew at TT | at most 60 ps | 98.0 ps | band-base-13 sign-off | f6fc085 |
-| band IR drop | at most 0.8% | 2.22% (VSS), 0.82% (VDD) | band-base-13 sign-off | f6fc085 |
-| band full-load power, workload window | | 43.82 mW | band-base-13 sign-off | f6fc085 |
-| top setup at SS, routed and extracted (sign-off) | 0 ps | -21.4 ps (3 endpoints) | demb-base-14 | 00260f5 |
-| top hold at SS and FF (sign-off) | 0 ps | met | demb-base-14 | 00260f5 |
-| top DRC, LVS, routing, equivalence, gate-level bench | clean | pass | demb-base-14 sign-off | 00260f5 |
-| top IR drop, each band at 44.0 mW | at most 1.2% | 1.39% (VDD) | demb-base-14 sign-off | 00260f5 |
-| band cells at first synthesis | estimate 25,000 | 27,465 | band-base-10 | b904c37 |
-| profile band cells, SEGMENTS 16 | estimate 27,000 | 29,223 | band-profile-segments | 20a4fb9 |
-| top's own cells at synthesis | estimate 10,000 | 4,741 | demb-base-14 | 731385b |
-| band utilization, routed | 51% | 50.7% | band-base-13 | f6fc085 |
-| SLVT share of cells, band and top | at most 28% | 18.8% and 1.0% routed | band-base-13, demb-base-14 | 00260f5 |
-| band outline | 2:1, long side east-west | 153.36 x 76.68 um die | band-base-13 | f6fc085 |
-| top channels between bands | at most 12 um | 11.88 um (die 200.88 x 356.40 um) | demb-base-14 | 00260f5 |
-| top registers against each band's pin arrival plus insertion (R6) | within 20 ps | bands 0 to 2 within 17.1 ps; band 3 44.2 ps (SS) and 20.3 ps (FF) | demb-base-14 (`6_final_clock.rpt`) | 00260f5 |
-| bench coverage, lines and branches | 90% | 100% and 100% (demb and band) | signoff coverage | 731385b |
-| mutants caught, all modules and control, demb | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants | 731385b |
-| mutants caught, all modules and control, band | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | band-base-13 sign-off | f6fc085 |
-| scan shift through every chain, routed netlists | 6 and 28 | 6 of 6 and 28 of 28 (a broken chain is caught) | `scripts/scan_shift.sh` on band-base-13, demb-base-14 | 00260f5 |
-| control outputs after reset, four-state | no X or Z | none | `scripts/xcheck.sh` | 6b97acb |
-| feature-off proof, base against profile with entries tied | passes | passes by k-induction (depth 2) | `make proof` | 20a4fb9 |
+| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench, sign-off runs of band-base-15 and band-profile-1 |
+| throughput, input bins per cycle | 8 | 8 | 8 | the same |
+| band setup and hold, sign-off, SS and FF | 0 ps | +7.1, +13.5 ps | +30.1, +13.4 ps | band-base-15, band-profile-1 (6b6a0e4) |
+| band port skew at SS | at most 44.45 ps | 26.7 ps | 26.3 ps | the same |
+| band clock pin slew at TT | at most 60 ps | 44.3 ps | 53.0 ps | the same |
+| band static drop, VDD and VSS | at most 0.8% (5.6 mV at 0.7 V) | 0.290%, 0.260% | 0.325%, 0.430% | the same |
+| band insertion at SS | about 300 ps | 274.3 to 324.5 ps | 281.6 to 327.8 ps | the same |
+| band utilization, routed | base 51%, profile about 55% | 50.4% | 54.1% | the same |
+| band full-load power | | 42.81 mW | 42.82 mW | the same |
+| band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | the same |
+| top setup and hold, sign-off | 0 ps | +8.4, +6.9 ps | not run | demb-base-17 (ede3868) |
+| top port skew and clock slew | 44.45 ps, 60 ps | pass | not run | demb-base-17 |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not run | demb-base-17 |
+| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-17 |
+| top registers against each band's port-register mean (R6) | within 20 ps at SS and FF | within 4.7 ps | not run | demb-base-17 (`6_final_clock.rpt`) |
+| flat timing, func and shift, SS and FF | 0 ps | func setup +3.9 ps (SS), hold +6.9 ps (FF); shift met | not run | `make flat-timing` on band-base-15 with demb-base-17 |
+| idle cell power against full load | under 15% | band 2.9%, top with its bands 4.2% | not measured | `make idle-power` on band-base-15 and demb-base-17 |
+| bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
+| mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | band 30 of 30, 20 of 20 | sign-off runs above |
+| feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
 
 The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
-figures, and `runs/*.rst` the runs that decided something.
+figures, and `runs/*.rst` the runs that decided something (the band's clock
+plan in band-base-14 and band-base-15, the top's stage and ECO in
+demb-base-17, the top's drop analysis in demb-ir-analysis).
 
 ## Open items
 
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
-| band port skew, clock slew | 68.7 ps, 98.0 ps at TT | the tree spreads the band's registers over 110 ps, gated branches against free ones; leaves beside the SRAM channels are overloaded |
-| band and top IR drop | 2.22% and 1.39% | band: at the clock root buffers by the SRAM row's halo, not analysed further; top: M7 straps over the north band still too sparse at a 5.4 um pitch |
-| top setup | -21.4 ps at SS, 3 endpoints | u_band3/cfg_ack to a clock-gate enable; the hold ECO repairs hold only |
-| top slew | 374.4 ps on 10 port buffer outputs, 75.0 ps clock slew at TT | long nets from the new port buffers to the band pins |
-| R6 balance | band 3 44.2 ps off at SS; flat timing 52.6 to 89.7 ps | the views' insertion figure is not the mean of the band's port registers |
-| flat timing | -38.6 ps setup (SS), -0.5 ps hold (FF) | also fails on 80 top and 6 band drivers read without parasitics |
-| surviving mutants | 5 at the top, 3 in the band | the bench never reaches frame 512, so bit 9 of the stitcher's frame increment (`demb_stitch.sv:56`) is untested; band read data during a write acknowledge (unspecified), the quiet window and the loaded flag clear (`band_ctrl.sv:152`, `:96`, `:104`), a gate enable term (`band_ctrl.sv:157`), one limiter product bit (`band_limiter.sv:35`), and two replay terms (`demb_regs.sv:105`, `:108`) |
+| top static drop in sign-off's analysis | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis |
+| top verdict | 27 checks pass | `levels` must be read again against the band's completed run |
+| profile top | not laid out to the end | its layout started after the base's and its sign-off has not run; the profile band is signed off |
+| surviving mutants | top 2 of 30 and 2 of 20 | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105`, `:108` (not visible at the ports at the specified clock ratio) |
+| release | `v1.0` not tagged | `make signoff` from a clean checkout of both revisions has not been run |
 
 ## Own checks
 
@@ -90,23 +81,38 @@ figures, and `runs/*.rst` the runs that decided something.
 scripts cover what it does not measure, and each has a target that shows it
 failing on a bad input:
 
-| Check | Script | Fault target |
-|---|---|---|
-| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` |
-| four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` |
-| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` |
-| utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` |
-| idle standard-cell power against full load | `scripts/idle_power.sh` | `make idle-power-fault` |
-| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing |
-| outline for 51% routed utilization | `scripts/outline.py` | fails on an unrouted database |
+| Check | Script | Fault target | Result (band-base-15, demb-base-17) |
+|---|---|---|---|
+| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | pass, the broken chain is caught |
+| four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass (CI) |
+| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | pass |
+| utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` | pass |
+| idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | see below |
+| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given, 42.81 mW measured) |
+| the top's drop with each band's current at its via arrays | `scripts/top_drop.py` | `make top-drop-fault` | pass, 0.031%; the fault fails |
+| outline | `scripts/outline.py` | fails on an unrouted database | pass |
+| hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass on band-base-13 and demb-base-14 |
+| profile's SRAM placement and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` | band-profile-1 equal to band-base-15 |
 
-On band-base-13 and demb-base-14 the level checks pass at both levels, the
-scan shift passes 6 of 6 band chains and 28 of 28 top chains (and catches a
-broken band chain), and the band's idle cell power is 1.0% of full load.
-Flat timing fails (func setup -38.6 ps at SS, hold -0.5 ps at FF, and
-drivers read without parasitics); its fault case fails as it must. The top's
-idle power does not run: OpenSTA stops reading the top's activity dump
-(`Error: stoll`). Each miss is in `signoff/pending`.
+On band-base-15 and demb-base-17 the idle check reads 2.9% of full load for
+the band (0.615 mW against 21.251 mW of cell power, 100% of pins annotated
+from the dump or the clock definition, the clock network 63.2% of idle) and
+4.2% for the top with its four bands (3.779 mW against 90.005 mW); the top's
+own cells alone read 26.4%, since most of them are its clock tree to the
+bands' pins (99.93% of pins annotated, the clock network 62.0% of idle).
+
+## Hand-off views
+
+`make views` (and `make views VARIANT=profile`) writes into
+`build/handoff/VARIANT/`, for each level (`demb`, `demb_band`): `LEVEL.gds`,
+`LEVEL.lef` (abstract), `LEVEL.v` (final netlist), `LEVEL_SS.lib`,
+`LEVEL_TT.lib`, `LEVEL_FF.lib` (timing models, one session a corner),
+`LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef`, and
+`LEVEL_func_CORNER.sdc` and `LEVEL_shift_CORNER.sdc`, which stand alone:
+the port budgets that the project's constraints count from the sign-off
+tool's mean clock arrival are written out as numbers, with the clock
+latencies they assume. `doc/integration.rst` describes them for the chip
+team.
 
 ## Layout of the repository
 
@@ -150,13 +156,13 @@ and the top's netlist.
 | `make band-route` | band routed, streamed, abstracted, with its timing views and picture |
 | `make demb` | top to floorplan |
 | `make demb-route` | top routed and streamed |
-| `make views` | the hand-off views of both levels in `build/handoff/` |
+| `make views` | the hand-off views of both levels in `build/handoff/VARIANT/` (see Hand-off views) |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks |
-| `make VARIANT=profile band` | the same for the profile revision |
+| `make VARIANT=profile band-route` (and so on) | the same for the profile revision, on the base's floorplan |
 | `make profile-rtl` | the profile RTL in `build/profile/rtl` |
 | `make model`, `make proof` | the model's test, the feature-off proof |
 | `make ci` | the CI checks |
 
-A sign-off run of a level is
-`signoff run signoff/band.toml` (add `-D variant=profile -D
-design=designs/band-profile.json` for the profile revision).
+A sign-off run of a level is `signoff run signoff/band.toml`, and of the
+profile revision `signoff run signoff/band_profile.toml` (the same for
+`demb`).
