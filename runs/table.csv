@@ -86,3 +86,7 @@ demb-base-16,demb,base,final,0.0,0.0,6.6,0,0,1219.7,5.3
 demb-base-17,demb,base,eco_extracted,0.0,0.0,-16.6,,0,1214.4,5.3
 demb-base-17,demb,base,final,0.0,0.0,6.9,0,0,1218.8,5.3
 band-profile-1,band,profile,final,0.0,0.0,13.4,0,0,4575.1,54.1
+demb-profile-1,demb,profile,cts,0.0,0.0,14.7,,,1214.9,5.3
+demb-profile-1,demb,profile,grt,0.0,0.0,14.1,0,,1227.9,5.4
+demb-profile-1,demb,profile,eco_extracted,-3.0,-3.2,-11.6,,0,1227.9,5.4
+demb-profile-1,demb,profile,final,0.0,0.0,10.4,0,0,1236.9,5.4

@@ -25,8 +25,8 @@ routed top is in `doc/images/demb_routed.png`.
 |---|---|---|---|
 | band, base | band-base-15 | **SIGNOFF PASS**, 29 checks | 6b6a0e4 (records 7c22d1a) |
 | band, profile | band-profile-1 | **SIGNOFF PASS**, 29 checks, frozen against band-base-15 | 6b6a0e4 |
-| top, base | demb-base-17 | not signed off: 27 checks pass, drop open (reason 'tool:', see below); `levels` failed in that run because the band's own run was being repeated at the time | ede3868 |
-| top, profile | demb-profile-1 | not signed off: laid out after the base, see Open items | |
+| top, base | demb-base-17 | **SIGNOFF OPEN**, 29 checks pass, `levels` among them; the drop is open with a 'tool:' reason (see Open items) | ede3868 |
+| top, profile | demb-profile-1 | not signed off: SIGNOFF FAIL, 28 checks pass (frozen and `levels` among them), electrical slew misses by 0.8 ps on one pin and the drop fails as at the base; both rows were added to `signoff/pending` after the run | 0849b89 |
 
 RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
 with its reason from a report: 731385b (the stitcher's band valid and start
@@ -48,11 +48,11 @@ on the configuration bus, since the north band's return missed setup by
 | band utilization, routed | base 51%, profile about 55% | 50.4% | 54.1% | the same |
 | band full-load power | | 42.81 mW | 42.82 mW | the same |
 | band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | the same |
-| top setup and hold, sign-off | 0 ps | +8.4, +6.9 ps | not run | demb-base-17 (ede3868) |
-| top port skew and clock slew | 44.45 ps, 60 ps | pass | not run | demb-base-17 |
-| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not run | demb-base-17 |
-| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-17 |
-| top registers against each band's port-register mean (R6) | within 20 ps at SS and FF | within 4.7 ps | not run | demb-base-17 (`6_final_clock.rpt`) |
+| top setup and hold, sign-off | 0 ps | +8.4, +6.9 ps | +3.6, +10.4 ps (final report) | demb-base-17 (ede3868), demb-profile-1 (0849b89) |
+| top port skew and clock slew | 44.45 ps, 60 ps | pass | pass | demb-base-17, demb-profile-1 |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | the same | demb-base-17, demb-profile-1 |
+| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-17, demb-profile-1 |
+| top registers against each band's port-register mean (R6) | within 20 ps at SS and FF | within 4.7 ps | within 10.8 ps | demb-base-17, demb-profile-1 (`6_final_clock.rpt`) |
 | flat timing, func and shift, SS and FF | 0 ps | func setup +3.9 ps (SS), hold +6.9 ps (FF); shift met | not run | `make flat-timing` on band-base-15 with demb-base-17 |
 | idle cell power against full load | under 15% | band 2.9%, top with its bands 4.2% | not measured | `make idle-power` on band-base-15 and demb-base-17 |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
@@ -70,10 +70,11 @@ demb-base-17, the top's drop analysis in demb-ir-analysis).
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top static drop in sign-off's analysis | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis |
-| top verdict | 27 checks pass | `levels` must be read again against the band's completed run |
-| profile top | not laid out to the end | its layout started after the base's and its sign-off has not run; the profile band is signed off |
+| profile top electrical slew | 320.8 ps against 320 ps on one pin (`u_stitch/_6953_/A2`) | the ECO repairs on the parasitics extracted before its own route, and this net came out 0.8 ps over after it; not run again |
+| profile top grid | three VSS M5 straps of the base top's grid missing in the south-west corner | found by `make check-frozen` at the profile's floorplan stage; the grid generator treats the copied M5 pins of the south edge differently; not fixed |
+| flat timing and idle power of the profile | not run | the profile's layouts were finished last |
 | surviving mutants | top 2 of 30 and 2 of 20 | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105`, `:108` (not visible at the ports at the specified clock ratio) |
-| release | `v1.0` not tagged | `make signoff` from a clean checkout of both revisions has not been run |
+| release | `v1.0` not tagged | `make signoff` from a clean checkout of both revisions has not been run, and the profile top is not signed off |
 
 ## Own checks
 
