@@ -284,6 +284,11 @@ check-floorplan-fault: $(band_BUILD)/3_2_scan.odb
 ci:
 	@THREADS=$(THREADS) bash scripts/ci.sh
 
+# make signoff for both revisions from this checkout, side by side
+.PHONY: release
+release:
+	@bash scripts/release.sh $(THREADS)
+
 # the project's own checks on the routed levels; each *-fault target shows a
 # check rejecting a bad input
 .PHONY: signoff own-checks check-levels check-levels-fault scan-shift scan-shift-fault \
@@ -298,17 +303,17 @@ check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 	@$(OPENROAD_PY) scripts/check_levels.py $(demb_BUILD)/6_final.odb
 
 check-levels-fault: $(band_BUILD)/3_3_place_dp.odb $(demb_BUILD)/2_floorplan.odb
-	@mkdir -p build/checks
-	@sed 's/^SLVT_MAX_PCT = .*/SLVT_MAX_PCT = 10/' flow/settings.mk > build/checks/settings_fault.mk
+	@mkdir -p build/checks/$(VARIANT)
+	@sed 's/^SLVT_MAX_PCT = .*/SLVT_MAX_PCT = 10/' flow/settings.mk > build/checks/$(VARIANT)/settings_fault.mk
 	@for fault in "utilization|$(band_BUILD)/3_3_place_dp.odb --util-target 60" \
-		"slvt share|$(band_BUILD)/3_3_place_dp.odb --settings build/checks/settings_fault.mk" \
+		"slvt share|$(band_BUILD)/3_3_place_dp.odb --settings build/checks/$(VARIANT)/settings_fault.mk" \
 		"channel|$(demb_BUILD)/2_floorplan.odb --channel-max 10" \
 		"pins inputs|$(band_BUILD)/3_3_place_dp.odb --misplace-pin in_valid" \
 		"pins others|$(demb_BUILD)/2_floorplan.odb --misplace-pin reg_req"; do \
 	  check=$${fault%%|*}; \
-	  if $(OPENROAD_PY) scripts/check_levels.py $${fault#*|} > build/checks/fault.log 2>&1; then \
+	  if $(OPENROAD_PY) scripts/check_levels.py $${fault#*|} > build/checks/$(VARIANT)/fault.log 2>&1; then \
 	    echo "level check passed a bad input ($$check)"; exit 1; fi; \
-	  grep "^FAIL $$check" build/checks/fault.log || { echo "no FAIL for $$check"; exit 1; }; \
+	  grep "^FAIL $$check" build/checks/$(VARIANT)/fault.log || { echo "no FAIL for $$check"; exit 1; }; \
 	done; echo "level checks reject every bad input, as they must"
 
 scan-shift: $(band_BUILD)/6_final.v $(demb_BUILD)/6_final.v
@@ -328,11 +333,11 @@ flat-timing: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
 	@for run in "func SS" "func FF" "shift SS" "shift FF"; do THREADS=$(THREADS) bash scripts/flat_timing.sh $$run || exit 1; done
 
 flat-timing-fault: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
-	@mkdir -p build/flat
-	@THREADS=$(THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/fault.log 2>&1; \
-	if grep '^FAIL u_band3 has [1-9][0-9]* unannotated' build/flat/fault.log; then \
+	@mkdir -p build/flat/$(VARIANT)
+	@THREADS=$(THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/$(VARIANT)/fault.log 2>&1; \
+	if grep '^FAIL u_band3 has [1-9][0-9]* unannotated' build/flat/$(VARIANT)/fault.log; then \
 	  echo "flat timing rejects a band without parasitics, as it must"; \
-	else tail -3 build/flat/fault.log; echo "flat timing passed a band without parasitics"; exit 1; fi
+	else tail -3 build/flat/$(VARIANT)/fault.log; echo "flat timing passed a band without parasitics"; exit 1; fi
 
 idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
 	@THREADS=$(THREADS) bash scripts/idle_power.sh band
@@ -340,10 +345,10 @@ idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6
 
 idle-power-fault: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef
 	@mkdir -p build/power
-	@THREADS=$(THREADS) bash scripts/idle_power.sh band --fault-window > build/power/fault.log 2>&1; \
-	if grep '^FAIL idle cell power' build/power/fault.log; then \
+	@THREADS=$(THREADS) bash scripts/idle_power.sh band --fault-window > build/power/$(VARIANT)-fault.log 2>&1; \
+	if grep '^FAIL idle cell power' build/power/$(VARIANT)-fault.log; then \
 	  echo "idle power check rejects the full-load window, as it must"; \
-	else tail -3 build/power/fault.log; echo "idle power check passed the full-load window as idle"; exit 1; fi
+	else tail -3 build/power/$(VARIANT)-fault.log; echo "idle power check passed the full-load window as idle"; exit 1; fi
 
 outline: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 	@$(OPENROAD_PY) scripts/outline.py $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb

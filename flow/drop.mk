@@ -2,7 +2,7 @@
 # its supply pins; the database is not a prerequisite, so that no layout stage
 # is rebuilt, and a missing one fails the check
 DROP_ODB ?= $(demb_BUILD)/6_final.odb
-DROP_OUT = build/drop
+DROP_OUT = build/drop/$(VARIANT)
 
 .PHONY: top-drop top-drop-fault
 

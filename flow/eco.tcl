@@ -122,6 +122,12 @@ proc electrical_violators {} {
   return $drivers
 }
 
+# The repairs are judged on the extraction made before this stage's own
+# detailed route, which routes every net afresh, so a repaired net can come
+# out a little worse: one pin of demb-profile-1 read 320.8 ps against the
+# kit's 320 ps after that route. Drivers are repaired to 95% of the limit.
+set_max_transition 304 [current_design]
+
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 for {set round 0} {$round < 4} {incr round} {
   set drivers [electrical_violators]

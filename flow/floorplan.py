@@ -369,9 +369,83 @@ def base_floorplan(path):
     return tuple(v / dbu for v in (core_box.xMin(), core_box.yMin(), core_box.xMax(), core_box.yMax()))
 
 
-# A later revision keeps the base's floorplan, from its database.
-if env.get("BASE_FLOORPLAN", "").strip():
-    core = base_floorplan(env["BASE_FLOORPLAN"])
+VIA_PARAMS = ("XCutSize", "YCutSize", "XCutSpacing", "YCutSpacing", "XTopEnclosure", "YTopEnclosure",
+              "XBottomEnclosure", "YBottomEnclosure", "NumCutRows", "NumCutCols", "XOrigin", "YOrigin",
+              "XTopOffset", "YTopOffset", "XBottomOffset", "YBottomOffset")
+
+
+def copy_grid(path):
+    """The base revision's power grid and supply pins, shape for shape.
+
+    Built again by the grid generator, the profile top lost a VSS M6 strap
+    along the south band's lower edge, and four VSS M5 straps below it were
+    cut short (demb-profile-1): the generator keeps a strap clear of a block's
+    obstruction grown by the block grid's halo, and the profile band's
+    abstract has its M5 and M6 obstruction 0.117 um lower than the base
+    band's. The strap stands 1.1 um from that obstruction, far over the
+    spacing rule, so the base's grid is copied as it is."""
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, path)
+    base = base_db.getChip().getBlock()
+    tech_db = db.getTech()
+    layer = lambda source: tech_db.findLayer(source.getName())  # noqa: E731
+    vias = {}
+
+    def block_via(source):
+        name = source.getName()
+        if name not in vias:
+            via = block.findVia(name) or odb.dbVia_create(block, name)
+            if source.hasParams():
+                given, params = source.getViaParams(), odb.dbViaParams()
+                params.setBottomLayer(layer(given.getBottomLayer()))
+                params.setCutLayer(layer(given.getCutLayer()))
+                params.setTopLayer(layer(given.getTopLayer()))
+                for field in VIA_PARAMS:
+                    getattr(params, "set" + field)(getattr(given, "get" + field)())
+                via.setViaParams(params)
+            else:
+                for box in source.getBoxes():
+                    odb.dbBox_create(via, layer(box.getTechLayer()), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            rule = source.getViaGenerateRule()
+            if rule:
+                via.setViaGenerateRule(tech_db.findViaGenerateRule(rule.getName()))
+            vias[name] = via
+        return vias[name]
+
+    shapes = 0
+    for name in ("VDD", "VSS"):
+        source, target = base.findNet(name), block.findNet(name)
+        if source is None or target is None:
+            raise SystemExit(f"supply net {name} missing in the base or this design")
+        for swire in source.getSWires():
+            copy = odb.dbSWire_create(target, swire.getWireType())
+            for box in swire.getWires():
+                if box.isVia():
+                    x, y = box.getViaXY()
+                    via = block_via(box.getBlockVia()) if box.getBlockVia() else \
+                        tech_db.findVia(box.getTechVia().getName())
+                    odb.dbSBox_create(copy, via, x, y, box.getWireShapeType())
+                else:
+                    odb.dbSBox_create(copy, layer(box.getTechLayer()), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                      box.getWireShapeType(), box.getDirection())
+                shapes += 1
+        for bterm in source.getBTerms():
+            port = block.findBTerm(bterm.getName()) or odb.dbBTerm_create(target, bterm.getName())
+            port.setSigType(bterm.getSigType())
+            port.setIoType(bterm.getIoType())
+            port.setSpecial()
+            for pin in bterm.getBPins():
+                copy = odb.dbBPin_create(port)
+                for box in pin.getBoxes():
+                    odb.dbBox_create(copy, layer(box.getTechLayer()), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                copy.setPlacementStatus(pin.getPlacementStatus())
+    print(f"grid copied from the base: {shapes} shapes, {len(vias)} via definitions")
+
+
+# A later revision keeps the base's floorplan and grid, from its database.
+base_path = env.get("BASE_FLOORPLAN", "").strip()
+if base_path:
+    core = base_floorplan(base_path)
 else:
     core = band_floorplan() if level == "band" else demb_floorplan()
 
@@ -381,7 +455,17 @@ tcl(f"tapcell -distance {env['TAP_DISTANCE_UM']} -tapcell_master {env['TAP_CELL'
 
 # scan flops, then supplies
 swapped = scan.swap(block, db)
-tcl("source flow/pdn.tcl")
+if base_path:
+    # the supply connections as the grid script makes them, then the base's grid
+    for command in ("add_global_connection -net VDD -pin_pattern {^VDD$} -power",
+                    "add_global_connection -net VSS -pin_pattern {^VSS$} -ground",
+                    "global_connect",
+                    "set_voltage_domain -name CORE -power VDD -ground VSS"):
+        tcl(command)
+    copy_grid(base_path)
+    tcl("global_connect")
+else:
+    tcl("source flow/pdn.tcl")
 
 # report
 die = block.getDieArea()

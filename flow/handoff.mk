@@ -88,7 +88,7 @@ handoff-sdc-fault: $(band_OUT)_func_SS.sdc
 # frozen check of sign-off does not compare on their own
 FROZEN_START = build/$(1)-base/6_final.odb
 FROZEN_FINAL = build/$(1)-profile/6_final.odb
-FROZEN_SCRATCH = build/checks/frozen
+FROZEN_SCRATCH = build/checks/profile/frozen
 .PHONY: check-frozen check-frozen-fault
 
 check-frozen: $(foreach level,band demb,$(call FROZEN_START,$(level)) $(call FROZEN_FINAL,$(level)))

@@ -54,21 +54,22 @@ for macro in $(libs KIT_MACROS); do
   macro_libs="$macro_libs $lib_dir/$macro.lib"
 done
 
-mkdir -p build/flat
+out=build/flat/$variant
+mkdir -p $out
 name=${mode}_$corner${fault:+_fault_$fault}
 
 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_FAULT=$fault \
 FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
 FLAT_BAND_NETLIST=$band_netlist FLAT_BAND_SPEF=$band_spef \
 FLAT_LIB_FILES="$lib_files" FLAT_MACRO_LIBS="$macro_libs" \
-FLAT_REPORT=build/flat/$name.rpt \
-  sta -no_init -no_splash -threads "${THREADS:-4}" -exit scripts/flat_timing.tcl > build/flat/$name.log 2>&1
+FLAT_REPORT=$out/$name.rpt \
+  sta -no_init -no_splash -threads "${THREADS:-4}" -exit scripts/flat_timing.tcl > $out/$name.log 2>&1
 status=$?
 
-grep -E '^(flat|FAIL) ' build/flat/$name.log
+grep -E '^(flat|FAIL) ' $out/$name.log
 # a session that stops early may still exit 0, so the result line decides too
-if ! grep -q '^flat result pass$' build/flat/$name.log; then
-  [ $status -ne 0 ] || tail -20 build/flat/$name.log
+if ! grep -q '^flat result pass$' $out/$name.log; then
+  [ $status -ne 0 ] || tail -20 $out/$name.log
   exit 1
 fi
 exit $status

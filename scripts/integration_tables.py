@@ -22,7 +22,7 @@ parser.add_argument("band")
 parser.add_argument("demb")
 parser.add_argument("band_run")
 parser.add_argument("demb_run")
-parser.add_argument("--pins", default="build/scan/asap7_cells.pins",
+parser.add_argument("--pins", default="build/scan/base/asap7_cells.pins",
                     help="kit cell pin directions, from scripts/asap7_cells.py --pins")
 parser.add_argument("--update", help="document whose generated tables are replaced")
 args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])

@@ -11,14 +11,16 @@ fail() {
   exit 1
 }
 
+# the revision's own netlists (VARIANT, as in make)
+variant=${VARIANT:-base}
 level=${1:-}
 shift || true
 case $level in
-  band) top=demb_band; chains=6; netlist=build/band-base/6_final.v; fault_chain=2 ;;
-  demb) top=demb; chains=28; netlist=build/demb-base/6_final.v; fault_chain=1 ;;
+  band) top=demb_band; chains=6; netlist=build/band-$variant/6_final.v; fault_chain=2 ;;
+  demb) top=demb; chains=28; netlist=build/demb-$variant/6_final.v; fault_chain=1 ;;
   *) fail "level must be band or demb" ;;
 esac
-band_netlist=build/band-base/6_final.v
+band_netlist=build/band-$variant/6_final.v
 fault=
 timeout_seconds=600
 
@@ -41,13 +43,13 @@ if [ "$level" = demb ]; then
 fi
 command -v verilator > /dev/null || fail "verilator not found"
 
-work=build/scan/$level${fault:+-fault}
+work=build/scan/$variant/$level${fault:+-fault}
 mkdir -p "$work"
 python=${PYTHON_EXE:-python3}
 
 # cell models
-models=build/scan/asap7_cells.v
-pins=build/scan/asap7_cells.pins
+models=build/scan/$variant/asap7_cells.v
+pins=build/scan/$variant/asap7_cells.pins
 if [ ! -s "$models" ] || [ ! -s "$pins" ] || [ scripts/asap7_cells.py -nt "$models" ]; then
   "$python" scripts/asap7_cells.py --pins "$pins" "$models" || fail "cell models not generated"
 fi
@@ -56,15 +58,15 @@ fi
 trace_args=("$netlist" --top "$top" --pins "$pins")
 if [ "$level" = demb ]; then
   trace_args+=(--block-netlist "$band_netlist")
-  [ -f build/demb-base/scan_chains.txt ] &&
-    trace_args+=(--chain-file build/demb-base/scan_chains.txt --first-chain 0)
-  if [ -f build/band-base/scan_chains.txt ]; then
+  [ -f build/demb-$variant/scan_chains.txt ] &&
+    trace_args+=(--chain-file build/demb-$variant/scan_chains.txt --first-chain 0)
+  if [ -f build/band-$variant/scan_chains.txt ]; then
     for first in 4 10 16 22; do
-      trace_args+=(--chain-file build/band-base/scan_chains.txt --first-chain "$first")
+      trace_args+=(--chain-file build/band-$variant/scan_chains.txt --first-chain "$first")
     done
   fi
-elif [ -f build/band-base/scan_chains.txt ]; then
-  trace_args+=(--chain-file build/band-base/scan_chains.txt --first-chain 0)
+elif [ -f build/band-$variant/scan_chains.txt ]; then
+  trace_args+=(--chain-file build/band-$variant/scan_chains.txt --first-chain 0)
 fi
 printf '%s\n' "${trace_args[@]}" | grep -q chain-file ||
   echo "note: no chain record found, lengths are counted in the netlist only"

@@ -21,22 +21,25 @@ while [ $# -gt 0 ]; do
 done
 
 command -v iverilog > /dev/null || fail "iverilog not found"
-work=build/xcheck
+# the revision's own RTL (VARIANT, as in make)
+variant=${VARIANT:-base}
+work=build/xcheck/$variant
 mkdir -p "$work"
 
-sources=$(python3 flow/rtl_files.py demb) || fail "file list of demb not read"
+sources=$(python3 flow/rtl_files.py demb "$variant") || fail "file list of demb not read"
 [ -n "$sources" ] || fail "empty file list for demb"
 
 # broken copy
 # reg_ack keeps its value in reset, so it starts and stays unknown
 if [ "$fault" = 1 ]; then
-  work=build/xcheck/fault
+  work=build/xcheck/$variant/fault
   rm -rf "$work"
   mkdir -p "$work/rtl"
   cp $sources "$work/rtl/"
   sed -i '0,/reg_ack <= 1'"'"'b0;/s//reg_ack <= reg_ack;/' "$work/rtl/demb_regport.sv"
-  cmp -s rtl/demb_regport.sv "$work/rtl/demb_regport.sv" && fail "reset of reg_ack not removed"
-  diff rtl/demb_regport.sv "$work/rtl/demb_regport.sv"
+  original=$(printf '%s\n' $sources | grep '/demb_regport.sv$')
+  cmp -s "$original" "$work/rtl/demb_regport.sv" && fail "reset of reg_ack not removed"
+  diff "$original" "$work/rtl/demb_regport.sv"
   sources=$(for file in $sources; do echo "$work/rtl/$(basename "$file")"; done)
 fi
 
