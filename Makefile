@@ -201,6 +201,8 @@ $(foreach level,band demb,$(eval $(call level_rules,$(level))))
 ifeq ($(VARIANT),profile)
 band_FLOORPLAN_SET += BASE_FLOORPLAN=build/band-base/2_floorplan.odb
 demb_FLOORPLAN_SET += BASE_FLOORPLAN=build/demb-base/2_floorplan.odb
+# repeaters on the top's long wires (flow/place_dp.tcl)
+demb_PLACE_SET += MAX_WIRE_UM=$(MAX_WIRE_UM)
 $(band_BUILD)/stamps/2_floorplan: build/band-base/2_floorplan.odb
 $(demb_BUILD)/stamps/2_floorplan: build/demb-base/2_floorplan.odb
 endif
@@ -305,7 +307,7 @@ check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 check-levels-fault: $(band_BUILD)/3_3_place_dp.odb $(demb_BUILD)/2_floorplan.odb
 	@mkdir -p build/checks/$(VARIANT)
 	@sed 's/^SLVT_MAX_PCT = .*/SLVT_MAX_PCT = 10/' flow/settings.mk > build/checks/$(VARIANT)/settings_fault.mk
-	@for fault in "utilization|$(band_BUILD)/3_3_place_dp.odb --util-target 60" \
+	@for fault in "utilization|$(band_BUILD)/3_3_place_dp.odb --util-target 75" \
 		"slvt share|$(band_BUILD)/3_3_place_dp.odb --settings build/checks/$(VARIANT)/settings_fault.mk" \
 		"channel|$(demb_BUILD)/2_floorplan.odb --channel-max 10" \
 		"pins inputs|$(band_BUILD)/3_3_place_dp.odb --misplace-pin in_valid" \

@@ -111,3 +111,7 @@ CLOCK_MIN_ROUTING_LAYER = M3
 ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# the profile top's longest wire between repeaters, in um (flow/place_dp.tcl);
+# the base's layouts were signed off without it and keep their flow
+MAX_WIRE_UM = 100
