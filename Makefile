@@ -201,11 +201,12 @@ $(foreach level,band demb,$(eval $(call level_rules,$(level))))
 ifeq ($(VARIANT),profile)
 band_FLOORPLAN_SET += BASE_FLOORPLAN=build/band-base/2_floorplan.odb
 demb_FLOORPLAN_SET += BASE_FLOORPLAN=build/demb-base/2_floorplan.odb
-# repeaters on the top's long wires (flow/place_dp.tcl)
-demb_PLACE_SET += MAX_WIRE_UM=$(MAX_WIRE_UM)
 $(band_BUILD)/stamps/2_floorplan: build/band-base/2_floorplan.odb
 $(demb_BUILD)/stamps/2_floorplan: build/demb-base/2_floorplan.odb
 endif
+
+# repeaters on the top's long wires (flow/place_dp.tcl)
+demb_PLACE_SET += MAX_WIRE_UM=$(MAX_WIRE_UM)
 
 band: $(band_BUILD)/3_3_place_dp.odb
 

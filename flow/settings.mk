@@ -112,6 +112,8 @@ ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-# the profile top's longest wire between repeaters, in um (flow/place_dp.tcl);
-# the base's layouts were signed off without it and keep their flow
+# the top's longest wire between repeaters, in um (flow/place_dp.tcl). The
+# base top of the release run, without repeaters, drove the north bands' scan
+# pins with up to 819 ps of slew (u_band2/scan_in[1]) against the kit's 320
+# ps, unseen by sign-off, since a band's pin has no limit in its view.
 MAX_WIRE_UM = 100
