@@ -295,10 +295,11 @@ release:
 # the project's own checks on the routed levels; each *-fault target shows a
 # check rejecting a bad input
 .PHONY: signoff own-checks check-levels check-levels-fault scan-shift scan-shift-fault \
-	xcheck xcheck-fault flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault
+	xcheck xcheck-fault flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault \
+	pin-slew pin-slew-fault
 OWN_CHECKS = check-levels check-levels-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault idle-power idle-power-fault outline band-power top-drop top-drop-fault \
-	handoff-sdc-fault $(if $(filter profile,$(VARIANT)),check-frozen check-frozen-fault)
+	handoff-sdc-fault pin-slew pin-slew-fault $(if $(filter profile,$(VARIANT)),check-frozen check-frozen-fault)
 
 # the profile fills the base's outline to about 55%
 check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
@@ -325,6 +326,24 @@ scan-shift: $(band_BUILD)/6_final.v $(demb_BUILD)/6_final.v
 
 scan-shift-fault: $(band_BUILD)/6_final.v
 	@bash scripts/scan_shift.sh band --fault
+
+# slew at every pin of the routed top, the bands' pins included, at SS and FF
+PIN_SLEW = $(demb_ENV) PIN_SLEW_ODB=$(demb_BUILD)/6_final.odb PIN_SLEW_SPEF=$(demb_BUILD)/6_final.spef
+
+pin-slew: $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
+	@mkdir -p build/checks/$(VARIANT)
+	@$(PIN_SLEW) PIN_SLEW_LIMIT_PS=320 $(OPENROAD) scripts/pin_slew.tcl > build/checks/$(VARIANT)/pin_slew.log 2>&1; \
+	  grep -E '^(pin-slew|  over|PASS|FAIL)' build/checks/$(VARIANT)/pin_slew.log; \
+	  grep -q '^PASS pin slew$$' build/checks/$(VARIANT)/pin_slew.log
+
+# the same check at a 20 ps limit, which every band pin exceeds
+pin-slew-fault: $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
+	@mkdir -p build/checks/$(VARIANT)
+	@$(PIN_SLEW) PIN_SLEW_LIMIT_PS=20 $(OPENROAD) scripts/pin_slew.tcl > build/checks/$(VARIANT)/pin_slew_fault.log 2>&1; \
+	  if grep -q '^PASS pin slew$$' build/checks/$(VARIANT)/pin_slew_fault.log; then \
+	    echo "pin slew check passed a 20 ps limit"; exit 1; fi; \
+	  grep -q '^FAIL pin slew$$' build/checks/$(VARIANT)/pin_slew_fault.log || { tail -5 build/checks/$(VARIANT)/pin_slew_fault.log; exit 1; }; \
+	  grep '^pin-slew' build/checks/$(VARIANT)/pin_slew_fault.log; echo "pin slew check rejects a 20 ps limit, as it must"
 
 xcheck:
 	@bash scripts/xcheck.sh
