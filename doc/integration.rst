@@ -14,7 +14,7 @@ placed in the same footprint. Its sign-off configuration compares the first
 three with the base's routed database, and the project's frozen check
 (``make check-frozen``) the other two. The profile revision has not been
 taken through layout yet, so every figure here comes from the base revision,
-runs band-base-13 (the band) and demb-base-14 (the top). Tables marked
+runs band-base-16 (the band) and demb-base-19 (the top). Tables marked
 generated are printed from those runs' databases, final reports, netlists and
 chain records by ``scripts/integration_tables.py``, which also replaces them
 here when newer runs are taken (option ``--update``).
@@ -75,7 +75,7 @@ Every signal pin is on the die edge. The band ports are on M4 on the west
 and east edges, beside the band they serve, and the register port, clocks,
 resets and scan ports are on M5 along the south edge.
 
-.. list-table:: Pins of demb by edge (generated, demb-base-14)
+.. list-table:: Pins of demb by edge (generated, demb-base-19)
    :header-rows: 1
    :widths: 30 12 10 10 38
 
@@ -246,7 +246,7 @@ buffered inside ``demb``. The timing models carry the insertion in their
 clock-to-output and setup arcs, so the chip's clock tree needs no latency
 setting for the macro.
 
-.. list-table:: Clock entry and insertion at the registers (generated, demb-base-14 and band-base-13)
+.. list-table:: Clock entry and insertion at the registers (generated, demb-base-19 and band-base-16)
    :header-rows: 1
    :widths: 10 18 22 20 20 10
 
@@ -257,29 +257,29 @@ setting for the macro.
      - FF mean, least to greatest (ps)
      - Registers
    * - ``clk_cfg``
-     - demb (demb-base-14)
+     - demb (demb-base-19)
      - M5 at 119.15, 0.12
-     - 147.4 (142.8 to 151.3)
-     - 83.1 (81.9 to 84.2)
+     - 157.7 (149.9 to 166.2)
+     - 88.4 (84.3 to 93.6)
      - 90
    * - ``clk_core``
-     - demb (demb-base-14)
+     - demb (demb-base-19)
      - M5 at 120.49, 0.12
-     - 746.9 (724.7 to 795.8)
-     - 462.8 (443.3 to 491.5)
-     - 631
+     - 554.3 (518.2 to 596.7)
+     - 345.7 (318.6 to 376.9)
+     - 947
    * - ``clk_core``
-     - band (band-base-13)
+     - band (band-base-16)
      - M4 at 153.24, 38.36
-     - 472.2 (430.9 to 541.2)
-     - 262.5 (235.9 to 318.9)
+     - 292.1 (274.3 to 324.5)
+     - 176.6 (163.7 to 198.1)
      - 3057
 
 The band's row is measured from its own clock pin. The top's registers are
 meant to be clocked within 20 ps of each band's pin arrival plus the band's
-insertion, at SS and FF. By the bands' timing models bands 0 to 2 are within
-17.1 ps, and band 3 is 44.2 ps off at SS and 20.3 ps at FF (run
-demb-base-14).
+insertion, at SS and FF. The top is balanced against the mean arrival at each
+band's port registers, which is kept with the band's views; the final report
+of each top run (``6_final_clock.rpt``) gives the figure.
 
 Resets
 ------
@@ -334,9 +334,9 @@ Each chain stays in one clock domain, so no chain needs a lockup latch. The
 kit's scan flop has only an inverting output, so a chain with an odd number of
 inversions delivers its data inverted, as the table shows. Shifting through
 every chain was simulated on the routed netlists, 6 of 6 band chains and 28
-of 28 top chains (runs band-base-13 and demb-base-14).
+of 28 top chains (runs band-base-16 and demb-base-19).
 
-.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-14 and band-base-13)
+.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-19 and band-base-16)
    :header-rows: 1
    :widths: 10 16 9 7 8 25 25
 
@@ -350,31 +350,31 @@ of 28 top chains (runs band-base-13 and demb-base-14).
    * - 0
      - demb
      - ``clk_core``
-     - 210
-     - true
-     - ``u_rst/u_core_sync.meta$_DFF_P_``
-     - ``u_stitch/out_data[71]$_SDFF_PN0_``
+     - 315
+     - inverted
+     - ``u_regs/u_request_sync.meta$_DFF_P_``
+     - ``u_regs/cfg_req[3]$_SDFF_PN0_``
    * - 1
      - demb
      - ``clk_core``
-     - 210
+     - 316
      - true
-     - ``u_stitch/out_data[68]$_SDFF_PN0_``
-     - ``u_regs/cfg_req[2]$_SDFF_PN0_``
+     - ``u_regs/scratch[24]$_DFFE_PP_``
+     - ``u_stitch/out_data[127]$_SDFF_PN0_``
    * - 2
      - demb
      - ``clk_core``
-     - 211
-     - inverted
-     - ``u_stitch/u_merge2.written[27]$_SDFF_PN0_``
-     - ``u_stitch/out_valid[2]$_SDFF_PN0_``
+     - 316
+     - true
+     - ``u_stitch/u_merge1.written[13]$_SDFF_PN0_``
+     - ``u_cfg_stage2/band_wdata[4]$_DFF_P_``
    * - 3
      - demb
      - ``clk_cfg``
      - 90
      - true
-     - ``u_regport/reg_rdata[12]$_SDFFE_PN0P_``
-     - ``u_regport/ready_seen$_DFF_P_``
+     - ``u_regport/held_wdata[13]$_DFFE_PP_``
+     - ``u_regport/request$_SDFFE_PN0P_``
    * - 4, 10, 16, 22
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 0
      - ``clk_core``
@@ -429,7 +429,7 @@ Power
 of the die. The chip's grid must join every strap of both nets from above,
 on each net's pitch.
 
-.. list-table:: Supply pins of demb (generated, demb-base-14)
+.. list-table:: Supply pins of demb (generated, demb-base-19)
    :header-rows: 1
    :widths: 10 10 8 8 10 10 20 24
 
@@ -464,14 +464,14 @@ static drop may reach 2% of the 0.63 V supply, shared as 0.8% in a band and
 1.2% at the top. The sign-off analysis feeds every M7 strap directly, so the
 drop in the chip's own grid down to the M7 straps is not part of the 2%. The top draws
 192.3 mW at full load in the functional workload, with each band counted at
-44.0 mW (sign-off run of demb-base-14).
+44.0 mW (sign-off runs of demb-base-14 to demb-base-19).
 
 Placed instances
 ----------------
 
 Standard cells are every placed cell other than fill and tap cells.
 
-.. list-table:: Placed instances, fill left out (generated, demb-base-14 and band-base-13)
+.. list-table:: Placed instances, fill left out (generated, demb-base-19 and band-base-16)
    :header-rows: 1
    :widths: 34 18 18 15 15
 
@@ -480,18 +480,18 @@ Standard cells are every placed cell other than fill and tap cells.
      - Tap cells
      - SRAMs
      - Bands
-   * - band (band-base-13)
-     - 31,478
+   * - band (band-base-16)
+     - 31,377
      - 2,044
      - 4
      - -
-   * - demb, own (demb-base-14)
-     - 6,492
+   * - demb, own (demb-base-19)
+     - 7,998
      - 6,611
      - 6
      - 4
    * - all, demb and 4 bands
-     - 132,404
+     - 133,506
      - 14,787
      - 22
      - 4
@@ -499,15 +499,14 @@ Standard cells are every placed cell other than fill and tap cells.
 The requirements estimate about 118,000 cells with 22 SRAMs. The base
 revision places 132,404 standard cells in all, 12% more, and its synthesized
 netlists hold 112,623 logic cells over both levels, buffers and ties aside
-(sign-off of demb-base-14). The profile revision adds about 1,760 cells to
+(sign-off of demb-base-14; not counted again on the final runs). The profile revision adds about 1,760 cells to
 each band at synthesis (run band-profile-segments).
 
 Open items
 ----------
 
-The base revision is not signed off. The misses that reach the chip are
-listed here with their runs, and the project overview (Malachite-DEMB),
-section Open items, gives them all.
+The misses that reach the chip are listed here with their runs; the project
+overview (Malachite-DEMB), section Open items, gives them all.
 
 .. list-table::
    :header-rows: 1
@@ -516,18 +515,14 @@ section Open items, gives them all.
    * - Item
      - Figure
      - Effect on integration
-   * - setup at SS, ``u_band3/cfg_ack`` to a clock gate enable
-     - -21.4 ps (demb-base-14)
-     - the timing model carries the miss inside the macro
-   * - static drop
-     - 2.22% on VSS and 0.82% on VDD in a band (band-base-13), 1.39% on VDD
-       at the top (demb-base-14)
-     - both levels exceed their share of the 2%
-   * - flat timing across the levels
-     - -38.6 ps setup at SS and -0.5 ps hold at FF (demb-base-14 with
-       band-base-13)
-     - the bands' port registers are clocked 52.6 to 89.7 ps after the
-       top's at SS, which the timing models do not show
-   * - profile revision
-     - not laid out
-     - its views will follow, in the same outline and with the same pins
+   * - static drop at the top in the sign-off command's analysis
+     - 1.391% on VDD at ``u_band3`` (demb-base-19 and demb-profile-3), limit
+       1.2%
+     - the analysis attaches each band's current at one node per pin strap;
+       the project's own analysis with the current spread over the via
+       arrays reads 0.031% (``make top-drop``); the chip's own analysis
+       should attach the bands as the layout joins them
+   * - hold margin at the top at FF
+     - +1.3 ps (base) and +2.9 ps (profile) in flat timing
+     - met, but with little margin for the chip's own clock skew at the
+       top's clock pin

@@ -41,35 +41,35 @@ demb-base,bench_frames_start_ns,288538
 demb-base,bench_idle_end_ns,291677
 demb-base,bench_idle_start_ns,289009
 demb-base,bench_latency_cycles,14
-demb-base,cell_area_um2,1026.02
+demb-base,cell_area_um2,1059.67
 demb-base,core_area_um2,70394.6
 demb-base,die_area_um2,71593.6
 demb-base,excepted_endpoints,348
 demb-base,exceptions,16
-demb-base,hold_slack_ns,0.00689
+demb-base,hold_slack_ns,0.001291
 demb-base,max_delays_ns,10.889
 demb-base,period_ns,0.889
-demb-base,power_mw,192.991
-demb-base,setup_slack_ns,0.008405
+demb-base,power_mw,192.976
+demb-base,setup_slack_ns,0.004865
 demb-base,synth_cells,5518
 demb-base,timed_endpoints,6476
-demb-base,wire_length_um,123447
+demb-base,wire_length_um,123458
 demb-profile,bench_bins_per_cycle,8
 demb-profile,bench_frames_end_ns,293106
 demb-profile,bench_frames_start_ns,288538
 demb-profile,bench_idle_end_ns,291677
 demb-profile,bench_idle_start_ns,289009
 demb-profile,bench_latency_cycles,14
-demb-profile,cell_area_um2,1044.16
+demb-profile,cell_area_um2,1075.1
 demb-profile,core_area_um2,70394.6
 demb-profile,die_area_um2,71593.6
 demb-profile,excepted_endpoints,348
 demb-profile,exceptions,16
-demb-profile,hold_slack_ns,0.009963
+demb-profile,hold_slack_ns,0.002858
 demb-profile,max_delays_ns,10.889
 demb-profile,period_ns,0.889
-demb-profile,power_mw,193.074
-demb-profile,setup_slack_ns,0.003612
+demb-profile,power_mw,193.063
+demb-profile,setup_slack_ns,0.004791
 demb-profile,synth_cells,5526
 demb-profile,timed_endpoints,6476
-demb-profile,wire_length_um,123909
+demb-profile,wire_length_um,124110

@@ -90,3 +90,27 @@ demb-profile-1,demb,profile,cts,0.0,0.0,14.7,,,1214.9,5.3
 demb-profile-1,demb,profile,grt,0.0,0.0,14.1,0,,1227.9,5.4
 demb-profile-1,demb,profile,eco_extracted,-3.0,-3.2,-11.6,,0,1227.9,5.4
 demb-profile-1,demb,profile,final,0.0,0.0,10.4,0,0,1236.9,5.4
+band-base-16,band,base,cts,0.0,0.0,14.5,,,4236.7,50.1
+band-base-16,band,base,grt,0.0,0.0,15.0,0,,4251.1,50.3
+band-base-16,band,base,eco_extracted,0.0,0.0,2.9,,0,4251.1,50.3
+band-base-16,band,base,final,0.0,0.0,13.5,0,0,4260.3,50.4
+band-profile-2,band,profile,cts,0.0,0.0,11.8,,,4541.7,53.7
+band-profile-2,band,profile,grt,0.0,0.0,14.9,0,,4565.6,54.0
+band-profile-2,band,profile,eco_extracted,0.0,0.0,9.9,,0,4565.6,54.0
+band-profile-2,band,profile,final,0.0,0.0,10.3,0,0,4575.1,54.1
+demb-base-18,demb,base,cts,0.0,0.0,14.1,,,1203.7,5.2
+demb-base-18,demb,base,grt,0.0,0.0,8.3,0,,1214.4,5.3
+demb-base-18,demb,base,eco_extracted,0.0,0.0,-16.6,,0,1214.4,5.3
+demb-base-18,demb,base,final,0.0,0.0,6.1,0,0,1220.0,5.3
+demb-profile-2,demb,profile,cts,0.0,0.0,14.7,,,1214.4,5.3
+demb-profile-2,demb,profile,grt,0.0,0.0,12.8,0,,1228.0,5.4
+demb-profile-2,demb,profile,eco_extracted,-40.9,-46.6,-12.0,,0,1228.0,5.4
+demb-profile-2,demb,profile,final,0.0,0.0,11.1,0,0,1235.8,5.4
+demb-base-19,demb,base,cts,0.0,0.0,14.1,,,1239.4,5.4
+demb-base-19,demb,base,grt,0.0,0.0,7.6,0,,1247.1,5.4
+demb-base-19,demb,base,eco_extracted,-3.0,-3.0,-22.0,,0,1247.1,5.4
+demb-base-19,demb,base,final,0.0,0.0,1.3,0,0,1252.5,5.5
+demb-profile-3,demb,profile,cts,0.0,0.0,14.7,,,1250.4,5.4
+demb-profile-3,demb,profile,grt,0.0,0.0,12.0,0,,1263.2,5.5
+demb-profile-3,demb,profile,eco_extracted,-1.1,-1.1,-8.5,,0,1263.2,5.5
+demb-profile-3,demb,profile,final,0.0,0.0,2.9,0,0,1267.9,5.5

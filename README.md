@@ -21,12 +21,20 @@ routed top is in `doc/images/demb_routed.png`.
 
 ## Status
 
+Release 1.0: `make signoff` of both revisions from a clean checkout
+(`make release THREADS=8`), then both tops again with repeaters on their
+long wires; `runs/release-1.0.rst` records both rounds.
+
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
-| band, base | band-base-15 | **SIGNOFF PASS**, 29 checks | 6b6a0e4 (records 7c22d1a) |
-| band, profile | band-profile-1 | **SIGNOFF PASS**, 29 checks, frozen against band-base-15 | 6b6a0e4 |
-| top, base | demb-base-17 | **SIGNOFF OPEN**, 29 checks pass, `levels` among them; the drop is open with a 'tool:' reason (see Open items) | ede3868 |
-| top, profile | demb-profile-1 | not signed off: SIGNOFF FAIL, 28 checks pass (frozen and `levels` among them), electrical slew misses by 0.8 ps on one pin and the drop fails as at the base; both rows were added to `signoff/pending` after the run | 0849b89 |
+| band, base | band-base-16 | **SIGNOFF PASS**, 29 checks; `--release` passes | 404ac6f (same layout as band-base-15) |
+| band, profile | band-profile-2 | **SIGNOFF PASS**, 30 checks, frozen against band-base-16 | 404ac6f |
+| top, base | demb-base-19 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 33aacd7 |
+| top, profile | demb-profile-3 | **SIGNOFF OPEN**, 29 checks pass, frozen and `levels` among them; only the drop is open, as at the base | 33aacd7 |
+
+The tops are not signed off: SIGNOFF OPEN is not SIGNOFF PASS, and their
+one open item is the sign-off command's drop analysis of a hardened block
+(row 'tool:' in `signoff/pending`), for which `make top-drop` stands in.
 
 RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
 with its reason from a report: 731385b (the stitcher's band valid and start
@@ -38,23 +46,23 @@ on the configuration bus, since the north band's return missed setup by
 
 | Target | Limit | base | profile | Run and commit |
 |---|---|---|---|---|
-| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench, sign-off runs of band-base-15 and band-profile-1 |
+| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench, sign-off runs of band-base-16 and band-profile-2 |
 | throughput, input bins per cycle | 8 | 8 | 8 | the same |
-| band setup and hold, sign-off, SS and FF | 0 ps | +7.1, +13.5 ps | +30.1, +13.4 ps | band-base-15, band-profile-1 (6b6a0e4) |
-| band port skew at SS | at most 44.45 ps | 26.7 ps | 26.3 ps | the same |
-| band clock pin slew at TT | at most 60 ps | 44.3 ps | 53.0 ps | the same |
-| band static drop, VDD and VSS | at most 0.8% (5.6 mV at 0.7 V) | 0.290%, 0.260% | 0.325%, 0.430% | the same |
-| band insertion at SS | about 300 ps | 274.3 to 324.5 ps | 281.6 to 327.8 ps | the same |
+| band setup and hold, sign-off, SS and FF | 0 ps | +7.1, +13.5 ps | +31.0, +10.3 ps | band-base-16, band-profile-2 (404ac6f) |
+| band port skew at SS | at most 44.45 ps | 26.7 ps | 27.1 ps | the same |
+| band clock pin slew at TT | at most 60 ps | 44.3 ps | 53.3 ps | the same |
+| band static drop, worst net | at most 0.8% (5.6 mV at 0.7 V) | 0.290% | 0.431% | the same |
+| band insertion at SS | about 300 ps | 274.3 to 324.5 ps | 281.7 to 327.0 ps | the same |
 | band utilization, routed | base 51%, profile about 55% | 50.4% | 54.1% | the same |
-| band full-load power | | 42.81 mW | 42.82 mW | the same |
+| band and top full-load power | | 42.81 mW, 192.98 mW | 42.82 mW, 193.06 mW | band-base-16, band-profile-2, demb-base-19, demb-profile-3 |
 | band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | the same |
-| top setup and hold, sign-off | 0 ps | +8.4, +6.9 ps | +3.6, +10.4 ps (final report) | demb-base-17 (ede3868), demb-profile-1 (0849b89) |
-| top port skew and clock slew | 44.45 ps, 60 ps | pass | pass | demb-base-17, demb-profile-1 |
-| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | the same | demb-base-17, demb-profile-1 |
-| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-17, demb-profile-1 |
-| top registers against each band's port-register mean (R6) | within 20 ps at SS and FF | within 4.7 ps | within 10.8 ps | demb-base-17, demb-profile-1 (`6_final_clock.rpt`) |
-| flat timing, func and shift, SS and FF | 0 ps | func setup +3.9 ps (SS), hold +6.9 ps (FF); shift met | not run | `make flat-timing` on band-base-15 with demb-base-17 |
-| idle cell power against full load | under 15% | band 2.9%, top with its bands 4.2% | not measured | `make idle-power` on band-base-15 and demb-base-17 |
+| top setup and hold, sign-off | 0 ps | +4.9, +1.3 ps | +4.8, +2.9 ps | demb-base-19, demb-profile-3 (33aacd7) |
+| top port skew and clock slew | 44.45 ps, 60 ps | 40.0 ps, 33.9 ps | 37.0 ps, 49.3 ps | demb-base-19, demb-profile-3 |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | the same | demb-base-19, demb-profile-3 |
+| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-19, demb-profile-3 |
+| top registers against each band's port-register mean (R6) | within 20 ps at SS and FF | see `6_final_clock.rpt` of each run | the same | demb-base-19, demb-profile-3 |
+| flat timing, func and shift, SS and FF | 0 ps | func setup +2.3 ps (SS), hold +1.3 ps (FF); shift hold +14.3 ps (FF) | func setup +4.7 ps, hold +2.9 ps; shift hold +14.1 ps | `make flat-timing` in the release runs |
+| idle cell power against full load | under 15% | band 2.9%, top with its bands 4.2% | band 3.4%, top with its bands 4.8% | `make idle-power` in the release runs |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
 | mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | band 30 of 30, 20 of 20 | sign-off runs above |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
@@ -63,18 +71,16 @@ The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
 figures, and `runs/*.rst` the runs that decided something (the band's clock
 plan in band-base-14 and band-base-15, the top's stage and ECO in
-demb-base-17, the top's drop analysis in demb-ir-analysis).
+demb-base-17, the top's drop analysis in demb-ir-analysis, and the release in release-1.0).
 
 ## Open items
 
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
-| top static drop in sign-off's analysis | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis |
-| profile top electrical slew | 320.8 ps against 320 ps on one pin (`u_stitch/_6953_/A2`) | the ECO repairs on the parasitics extracted before its own route, and this net came out 0.8 ps over after it; not run again |
-| profile top grid | three VSS M5 straps of the base top's grid missing in the south-west corner | found by `make check-frozen` at the profile's floorplan stage; the grid generator treats the copied M5 pins of the south edge differently; not fixed |
-| flat timing and idle power of the profile | not run | the profile's layouts were finished last |
+| top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them |
+| hold margin at the top | +1.3 ps (base) and +2.9 ps (profile) at FF, in sign-off and in flat timing | met; the tops' ECO repairs hold to a 15 ps margin on its own extraction, and its fresh detailed route gives most of it back (-22.0 ps read before the ECO at the base) |
 | surviving mutants | top 2 of 30 and 2 of 20 | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105`, `:108` (not visible at the ports at the specified clock ratio) |
-| release | `v1.0` not tagged | `make signoff` from a clean checkout of both revisions has not been run, and the profile top is not signed off |
+| release tag | `v1.0` | tagged on the commit that records the release; the tops are OPEN as above |
 
 ## Own checks
 
@@ -82,7 +88,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis).
 scripts cover what it does not measure, and each has a target that shows it
 failing on a bad input:
 
-| Check | Script | Fault target | Result (band-base-15, demb-base-17) |
+| Check | Script | Fault target | Result (release runs, both revisions) |
 |---|---|---|---|
 | scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | pass, the broken chain is caught |
 | four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass (CI) |
@@ -92,28 +98,39 @@ failing on a bad input:
 | the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given, 42.81 mW measured) |
 | the top's drop with each band's current at its via arrays | `scripts/top_drop.py` | `make top-drop-fault` | pass, 0.031%; the fault fails |
 | outline | `scripts/outline.py` | fails on an unrouted database | pass |
-| hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass on band-base-13 and demb-base-14 |
-| profile's SRAM placement and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` | band-profile-1 equal to band-base-15 |
+| hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass |
+| slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass: worst band pin 230.7 ps (base), 194.0 ps (profile); demb-base-17 failed it with 13 pins up to 942.8 ps |
+| profile's SRAM placement and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` | pass: macros and grids of both profile levels equal to the base's |
 
-On band-base-15 and demb-base-17 the idle check reads 2.9% of full load for
-the band (0.615 mW against 21.251 mW of cell power, 100% of pins annotated
-from the dump or the clock definition, the clock network 63.2% of idle) and
-4.2% for the top with its four bands (3.779 mW against 90.005 mW); the top's
-own cells alone read 26.4%, since most of them are its clock tree to the
-bands' pins (99.93% of pins annotated, the clock network 62.0% of idle).
+In the release runs the idle check reads, for the base, 2.9% of full load
+for the band (0.615 mW against 21.251 mW of cell power, 100% of pins
+annotated from the dump or the clock definition, the clock network 63.2% of
+idle) and 4.2% for the top with its four bands (3.791 mW against 90.006 mW;
+the top's own cells alone 26.6%, most of them its clock tree to the bands'
+pins, 99.94% of pins annotated, the clock network 62.3% of idle); for the
+profile, 3.4% for the band (clock network 69.4%) and 4.8% for the top with
+its bands (4.372 mW against 90.152 mW; own cells 28.4%, clock network 65.3%).
 
 ## Hand-off views
 
 `make views` (and `make views VARIANT=profile`) writes into
-`build/handoff/VARIANT/`, for each level (`demb`, `demb_band`): `LEVEL.gds`,
-`LEVEL.lef` (abstract), `LEVEL.v` (final netlist), `LEVEL_SS.lib`,
-`LEVEL_TT.lib`, `LEVEL_FF.lib` (timing models, one session a corner),
-`LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef`, and
-`LEVEL_func_CORNER.sdc` and `LEVEL_shift_CORNER.sdc`, which stand alone:
-the port budgets that the project's constraints count from the sign-off
-tool's mean clock arrival are written out as numbers, with the clock
-latencies they assume. `doc/integration.rst` describes them for the chip
-team.
+`build/handoff/REVISION/` (`base` or `profile`), for each level `LEVEL`
+(`demb`, the top, and `demb_band`, the band), as built by the release runs:
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | layout (the top's holds the band's) |
+| `LEVEL.lef` | abstract |
+| `LEVEL.v` | final netlist |
+| `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | timing models, one session a corner |
+| `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | parasitics for each corner |
+| `LEVEL_func_SS.sdc` ... `LEVEL_shift_FF.sdc` | constraints for func and shift at each corner |
+
+For example `build/handoff/profile/demb_band_FF.lib` is the profile band's
+fast-corner model. The SDC files stand alone: the port budgets that the
+project's constraints count from the sign-off tool's mean clock arrival are
+written out as numbers, with the clock latencies they assume.
+`doc/integration.rst` describes them for the chip team.
 
 ## Layout of the repository
 
@@ -159,6 +176,7 @@ and the top's netlist.
 | `make demb-route` | top routed and streamed |
 | `make views` | the hand-off views of both levels in `build/handoff/VARIANT/` (see Hand-off views) |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks |
+| `make release` | `make signoff` for both revisions from one checkout, side by side (`scripts/release.sh`) |
 | `make VARIANT=profile band-route` (and so on) | the same for the profile revision, on the base's floorplan |
 | `make profile-rtl` | the profile RTL in `build/profile/rtl` |
 | `make model`, `make proof` | the model's test, the feature-off proof |
