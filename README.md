@@ -28,7 +28,7 @@ long wires; `runs/release-1.0.rst` records both rounds.
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
 | band, base | band-base-16 | **SIGNOFF PASS**, 29 checks; `--release` passes | 404ac6f (same layout as band-base-15) |
-| band, profile | band-profile-2 | **SIGNOFF PASS**, 30 checks, frozen against band-base-16 | 404ac6f |
+| band, profile | band-profile-2 | **SIGNOFF PASS**, 30 checks, frozen against band-base-16; `--release` passes | 404ac6f |
 | top, base | demb-base-19 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 33aacd7 |
 | top, profile | demb-profile-3 | **SIGNOFF OPEN**, 29 checks pass, frozen and `levels` among them; only the drop is open, as at the base | 33aacd7 |
 
