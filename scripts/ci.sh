@@ -19,11 +19,14 @@ step() {
   fi
 }
 
-# group 1: model, proof and its fault case, the band's bench and mutants
+# group 1: model, proofs and their fault cases, the band's bench and mutants
 group_band() {
   step model python3 model/test_model.py
   step proof sh formal/run_proof.sh
   step proof-fault sh formal/run_fault.sh
+  step replay sh formal/run_replay.sh proof
+  step replay-miter sh formal/run_replay.sh miter
+  step replay-fault sh formal/run_replay.sh fault
   step xcheck bash scripts/xcheck.sh
   step xcheck-fault bash scripts/xcheck.sh --fault
   step signoff-band signoff run signoff/band.toml -j "$threads" \
@@ -56,7 +59,7 @@ wait
 
 passed=0
 failed=0
-for name in model proof proof-fault xcheck xcheck-fault signoff-band signoff-demb profile-rtl signoff-demb-profile \
+for name in model proof proof-fault replay replay-miter replay-fault xcheck xcheck-fault signoff-band signoff-demb profile-rtl signoff-demb-profile \
             flow floorplan-check-fault early-band early-demb; do
   read -r verdict _ seconds < "build/ci/$name.status" || verdict=FAIL
   echo "$verdict $name (${seconds:-?} s)"
