@@ -10,8 +10,12 @@ include flow/settings.mk
 all: band demb
 
 TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
-OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
-OPENROAD_PY = openroad -python -no_splash -threads $(THREADS) -exit
+# The own checks run beside the top's sign-off on fewer threads. THREADS is
+# part of the placement stamps, so they take CHECK_THREADS instead and never
+# rebuild a stage.
+TOOL_THREADS = $(or $(CHECK_THREADS),$(THREADS))
+OPENROAD = openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+OPENROAD_PY = openroad -python -no_splash -threads $(TOOL_THREADS) -exit
 
 # run COMMAND LOG: keep the tool's output in the log, show its tail on failure
 run = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
@@ -162,7 +166,7 @@ $$($(1)_BUILD)/5_2_route.odb: $$($(1)_BUILD)/stamps/5_2_route
 # hold ECO on the extracted routed database
 $$($(1)_BUILD)/stamps/5_3_eco: $$($(1)_BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ECO_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/eco.tcl flow/extract.tcl flow/guides.tcl flow/report.tcl flow/report_corners.tcl scripts/port_registers.tcl \
+		flow/corners.tcl flow/eco.tcl flow/extract.tcl flow/guides.tcl flow/route_round.tcl flow/report.tcl flow/report_corners.tcl scripts/port_registers.tcl \
 		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
 $$($(1)_BUILD)/5_3_eco.odb: $$($(1)_BUILD)/stamps/5_3_eco
@@ -276,6 +280,9 @@ model:
 
 proof:
 	sh formal/run_proof.sh
+	sh formal/run_replay.sh proof
+	sh formal/run_replay.sh miter
+	sh formal/run_replay.sh fault
 
 # the floorplan check must reject a wrong top routing layer
 check-floorplan-fault: $(band_BUILD)/3_2_scan.odb
@@ -355,22 +362,22 @@ xcheck-fault:
 	@bash scripts/xcheck.sh --fault
 
 flat-timing: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
-	@for run in "func SS" "func FF" "shift SS" "shift FF"; do THREADS=$(THREADS) bash scripts/flat_timing.sh $$run || exit 1; done
+	@for run in "func SS" "func FF" "shift SS" "shift FF"; do THREADS=$(TOOL_THREADS) bash scripts/flat_timing.sh $$run || exit 1; done
 
 flat-timing-fault: $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.spef
 	@mkdir -p build/flat/$(VARIANT)
-	@THREADS=$(THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/$(VARIANT)/fault.log 2>&1; \
+	@THREADS=$(TOOL_THREADS) bash scripts/flat_timing.sh func SS --fault spef > build/flat/$(VARIANT)/fault.log 2>&1; \
 	if grep '^FAIL u_band3 has [1-9][0-9]* unannotated' build/flat/$(VARIANT)/fault.log; then \
 	  echo "flat timing rejects a band without parasitics, as it must"; \
 	else tail -3 build/flat/$(VARIANT)/fault.log; echo "flat timing passed a band without parasitics"; exit 1; fi
 
 idle-power: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef $(demb_BUILD)/6_final.odb $(demb_BUILD)/6_final.spef
-	@THREADS=$(THREADS) bash scripts/idle_power.sh band
-	@THREADS=$(THREADS) bash scripts/idle_power.sh demb
+	@THREADS=$(TOOL_THREADS) bash scripts/idle_power.sh band
+	@THREADS=$(TOOL_THREADS) bash scripts/idle_power.sh demb
 
 idle-power-fault: $(band_BUILD)/6_final.odb $(band_BUILD)/6_final.spef
 	@mkdir -p build/power
-	@THREADS=$(THREADS) bash scripts/idle_power.sh band --fault-window > build/power/$(VARIANT)-fault.log 2>&1; \
+	@THREADS=$(TOOL_THREADS) bash scripts/idle_power.sh band --fault-window > build/power/$(VARIANT)-fault.log 2>&1; \
 	if grep '^FAIL idle cell power' build/power/$(VARIANT)-fault.log; then \
 	  echo "idle power check rejects the full-load window, as it must"; \
 	else tail -3 build/power/$(VARIANT)-fault.log; echo "idle power check passed the full-load window as idle"; exit 1; fi
@@ -403,7 +410,7 @@ own-%:
 	@mkdir -p $(OWN_DIR)
 	@for check in $* $*-fault; do \
 	  case " $(OWN_CHECKS) " in *" $$check "*) ;; *) continue ;; esac; \
-	  if $(MAKE) --no-print-directory $$check THREADS=$(OWN_THREADS) > $(OWN_DIR)/$$check.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$check CHECK_THREADS=$(OWN_THREADS) > $(OWN_DIR)/$$check.log 2>&1; \
 	  then echo "PASS $$check" | tee $(OWN_DIR)/$$check.result; \
 	  else echo "FAIL $$check" | tee $(OWN_DIR)/$$check.result; tail -n 20 $(OWN_DIR)/$$check.log; fi; \
 	done

@@ -25,7 +25,7 @@ build/cases/$(1)/1_synth.v: build/cases/$(1)/rtl.done flow/synth.tcl
 		RTL_FILES="$$(addprefix build/cases/$(1)/,$$($(call case_level,$(1))_FILES))" yosys -c flow/synth.tcl,build/cases/$(1)/synth.log)
 
 # the change on the released database
-build/cases/$(1)/6_final.odb: $$($(call case_level,$(1))_BUILD)/6_final.odb tests/cases/$(1)/change.tcl flow/eco_metal.tcl flow/guides.tcl flow/settings.mk
+build/cases/$(1)/6_final.odb: $$($(call case_level,$(1))_BUILD)/6_final.odb tests/cases/$(1)/change.tcl flow/eco_metal.tcl flow/guides.tcl flow/route_round.tcl flow/extract.tcl flow/settings.mk
 	@echo "== $(1) metal-only change"
 	@mkdir -p build/cases/$(1)
 	@$$(call run,$$($(call case_level,$(1))_ENV) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_DIR=build/cases/$(1) ECO_CHANGE=tests/cases/$(1)/change.tcl \

@@ -327,23 +327,21 @@ dict for {name net} $nets {
 }
 guide_nets [dict values $nets] $::env(TOP_LAYER)
 global_connect
-set routed [route_changed [dict values $nets] $::env(TOP_LAYER) \
-  -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-set drc [detailed_route_num_drvs]
+lassign [route_changed $stage_dir/5_3_eco.odb] freed drc
 
 set handle [open $report a]
 puts $handle "eco"
 puts $handle [format "changed_cells  %d" [llength $changed]]
 puts $handle [format "changed_nets   %d" [dict size $nets]]
-puts $handle [format "routed_nets    %d" [llength $routed]]
+puts $handle [format "routed_nets    %d" [expr {[dict size $nets] + $freed}]]
 puts $handle [format "electrical_left %d" $left]
 puts $handle [format "drc_count      %d" $drc]
 close $handle
-write_db $stage_dir/5_3_eco.odb
 
 # the stage's result on its own extraction, to compare with sign-off's
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/5_3_eco_out.spef
+set ::env(EXTRACT_DB) $stage_dir/5_3_eco.odb
+set ::env(EXTRACT_SPEF) $stage_dir/5_3_eco_out.spef
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $stage_dir/5_3_eco_out.spef
 }

@@ -70,16 +70,30 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A pin is named INSTANCE/PIN, and at the top the instance's own name holds
+# the hierarchy (u_regs/_502_), so the pin is what follows the last slash.
+proc pin_owner {pin} {
+  join [lrange [split $pin /] 0 end-1] /
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    # the database keeps a bus bit's brackets escaped
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # where each new cell's partners are: the existing instances it joins
 set partners [dict create]
 foreach step $steps {
   lassign $step kind first second
   if {$kind ni {join split}} continue
   foreach {pin other} [list $first $second $second $first] {
-    set owner [lindex [split $pin /] 0]
-    set inst [$block findInst [lindex [split $other /] 0]]
+    set inst [find_inst [pin_owner $other]]
     if {$inst ne "NULL"} {
-      dict lappend partners $owner $inst
+      dict lappend partners [pin_owner $pin] $inst
     }
   }
 }
@@ -94,9 +108,12 @@ foreach step $steps {
   if {![dict exists $served $function]} {
     error "eco_metal: no spare serves $function"
   }
+  if {![dict exists $partners $name]} {
+    error "eco_metal: $name joins no existing instance, so no spare is nearest"
+  }
   set x 0
   set y 0
-  set near [expr {[dict exists $partners $name] ? [dict get $partners $name] : {}}]
+  set near [dict get $partners $name]
   foreach inst $near {
     lassign [centre $inst] cx cy
     set x [expr {$x + $cx / double([llength $near])}]
@@ -127,17 +144,12 @@ foreach step $steps {
 }
 
 proc find_iterm {pin} {
-  set parts [split $pin /]
-  set owner [join [lrange $parts 0 end-1] /]
-  set inst [expr {[dict exists $::alias $owner] ? [dict get $::alias $owner] : [$::block findInst $owner]}]
-  if {$inst eq "NULL"} {
-    # the database keeps a bus bit's brackets escaped
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $owner]]
-  }
+  set owner [pin_owner $pin]
+  set inst [expr {[dict exists $::alias $owner] ? [dict get $::alias $owner] : [find_inst $owner]}]
   if {$inst eq "NULL"} {
     error "eco_metal: no instance $owner"
   }
-  set iterm [$inst findITerm [lindex $parts end]]
+  set iterm [$inst findITerm [lindex [split $pin /] end]]
   if {$iterm eq "NULL"} {
     error "eco_metal: no pin $pin"
   }
@@ -244,11 +256,7 @@ dict for {name net} $changed_nets {
 source flow/guides.tcl
 guide_nets [dict values $changed_nets] $::env(ECO_TOP_LAYER)
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
-set routed [route_changed [dict values $changed_nets] $::env(ECO_TOP_LAYER) \
-  -output_drc $out_dir/eco_metal_drc.rpt -droute_end_iter 64 -verbose 1]
-set drc [detailed_route_num_drvs]
+lassign [route_changed $out_dir/6_final.odb $out_dir/6_final.def] freed drc
 
 set handle [open $report w]
 puts $handle "metal-only eco, [file tail $::env(ECO_CHANGE)]"
@@ -256,20 +264,18 @@ foreach line $mapped {
   puts $handle "spare $line"
 }
 puts $handle [format "changed_nets   %d" [dict size $changed_nets]]
-puts $handle [format "routed_nets    %d" [llength $routed]]
+puts $handle [format "routed_nets    %d" [expr {[dict size $changed_nets] + $freed}]]
 puts $handle [format "drc_count      %d" $drc]
 close $handle
-
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
 # extraction and timing, as in the final stage
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
+set ::env(EXTRACT_DB) $out_dir/6_final.odb
+set ::env(EXTRACT_SPEF) $out_dir/6_final.spef
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out_dir/6_final.spef
 }

@@ -61,40 +61,35 @@ proc guide_nets {nets top_layer} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net then loses its wires as well, gets a
-# guide, and the route is run again.
-proc route_changed {nets top_layer args} {
-  set block [ord::get_db_block]
+# that the ECO did not touch. That net then loses its wires as well and the
+# route is run again, each round in a session of its own (flow/route_round.tcl)
+# from the database as it is now. The routed database is written to OUT, and
+# the result is the number of nets freed that way and the router's count of
+# violations, with DEF as well if asked. This session keeps the unrouted
+# database, whose netlist is the routed one's.
+proc route_changed {out {def ""}} {
+  write_db $out.pre.odb
+  file delete -force $out.blocked $out.result
+  set settings [list ROUTE_OUT=$out]
+  if {$def ne ""} {
+    lappend settings ROUTE_DEF=$def
+  }
   for {set round 0} {$round < 4} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return $nets
-    }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $pin]
-      set name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+    set status 0
+    if {[catch {exec env {*}$settings openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        flow/route_round.tcl >@ stdout 2>@ stderr} message options]} {
+      set status [lindex [dict get $options -errorcode] end]
+      if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $status != 3} {
+        error "route_changed: round $round failed: $message"
       }
-      if {$inst eq "NULL"} {
-        error "route_changed: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend blocked $net
-      lappend nets $net
-      puts "route_changed: $pin has no access point, [$net getName] is routed again"
     }
-    if {![llength $blocked]} {
-      error $message
+    if {$status == 0} {
+      set handle [open $out.result]
+      set result [string trim [read $handle]]
+      close $handle
+      file delete $out.pre.odb
+      return $result
     }
-    guide_nets $blocked $top_layer
   }
   error "route_changed: the router still stops after four rounds"
 }

@@ -98,17 +98,17 @@ check-frozen: $(foreach level,band demb,$(call FROZEN_START,$(level)) $(call FRO
 	  grep -v '^\[INFO\|^\[WARNING ORD-0039' $(FROZEN_SCRATCH)/check.log; \
 	done; exit $$failed
 
-# one macro, then one strap, moved in a copy of each level's start
+# one macro, one strap, then one spare cell moved in a copy of each level's start
 check-frozen-fault: $(foreach level,band demb,$(call FROZEN_START,$(level)))
 	@mkdir -p $(FROZEN_SCRATCH)
-	@for fault in $(foreach level,band demb,"$(level) macro $(call FROZEN_START,$(level))" "$(level) strap $(call FROZEN_START,$(level))"); do \
+	@for fault in $(foreach level,band demb,"$(level) macro $(call FROZEN_START,$(level))" "$(level) strap $(call FROZEN_START,$(level))" "$(level) spare $(call FROZEN_START,$(level))"); do \
 	  set -- $$fault; log=$(FROZEN_SCRATCH)/$$1_$$2.log; \
 	  $(OPENROAD_PY) scripts/check_frozen.py --move $$2 $$3 $(FROZEN_SCRATCH)/$$1_$$2.odb > $$log 2>&1 \
 	    || { tail -5 $$log; echo "no moved $$2 written ($$1)"; exit 1; }; \
 	  if $(OPENROAD_PY) scripts/check_frozen.py $$3 $(FROZEN_SCRATCH)/$$1_$$2.odb >> $$log 2>&1; then \
 	    echo "frozen check passed a moved $$2 ($$1)"; exit 1; fi; \
-	  want=$$([ $$2 = macro ] && echo "FAIL macros" || echo "FAIL grid"); \
+	  want=$$(case $$2 in macro) echo "FAIL macros" ;; spare) echo "FAIL spares" ;; *) echo "FAIL grid" ;; esac); \
 	  grep -q "^$$want" $$log || { tail -8 $$log; echo "no '$$want' for a moved $$2 ($$1)"; exit 1; }; \
 	  grep '^FAIL\|^     ' $$log; \
 	  rm -f $(FROZEN_SCRATCH)/$$1_$$2.odb; \
-	done; echo "frozen check rejects every moved macro and strap, as it must"
+	done; echo "frozen check rejects every moved macro, strap and spare cell, as it must"

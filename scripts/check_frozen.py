@@ -1,10 +1,10 @@
 """Usage: openroad -python scripts/check_frozen.py START_ODB FINAL_ODB
-       openroad -python scripts/check_frozen.py --move macro|strap START_ODB OUT_ODB
+       openroad -python scripts/check_frozen.py --move macro|strap|spare START_ODB OUT_ODB
 
-Macro placement and power grid of a database against the one it started
-from, which sign-off's frozen check does not compare on their own. With
---move, a copy of START_ODB with one macro or one strap moved is written to
-OUT_ODB, as a bad input for the check."""
+Macro placement, spare cells and power grid of a database against the one it
+started from, which sign-off's frozen check does not compare on their own.
+With --move, a copy of START_ODB with one macro, strap or spare cell moved is
+written to OUT_ODB, as a bad input for the check."""
 import argparse
 import hashlib
 import os
@@ -17,7 +17,7 @@ SHOWN = 3
 parser = argparse.ArgumentParser()
 parser.add_argument("start")
 parser.add_argument("final")
-parser.add_argument("--move", choices=["macro", "strap"])
+parser.add_argument("--move", choices=["macro", "strap", "spare"])
 args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
 
@@ -32,13 +32,21 @@ def load(path):
     return database, block
 
 
-def macros(block):
+def places(block, chosen):
     found = {}
     for inst in block.getInsts():
-        if inst.getMaster().isBlock():
+        if chosen(inst):
             x, y = inst.getLocation()
             found[inst.getName()] = (inst.getMaster().getName(), x, y, inst.getOrient())
     return found
+
+
+def macros(block):
+    return places(block, lambda inst: inst.getMaster().isBlock())
+
+
+def spares(block):
+    return places(block, lambda inst: inst.getName().startswith("spare_"))
 
 
 def via_name(box):
@@ -87,6 +95,16 @@ if args.move:
         inst.setLocation(x + int(2.16 * dbu), y)
         inst.setPlacementStatus("LOCKED")
         print(f"moved macro {inst.getName()} 2.16 um east")
+    elif args.move == "spare":
+        found = sorted((i for i in block.getInsts() if i.getName().startswith("spare_")), key=lambda i: i.getName())
+        if not found:
+            sys.exit(f"FAIL no spare cell in {args.start}")
+        inst = found[0]
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x, y + int(0.27 * dbu))
+        inst.setPlacementStatus("FIRM")
+        print(f"moved spare {inst.getName()} one row north")
     else:
         straps = [box for net in block.getNets() if net.isSpecial()
                   for wire in net.getSWires() for box in wire.getWires()
@@ -120,20 +138,23 @@ def um(value):
     return f"{value / dbu:.3f}"
 
 
-# macros
-before, after = macros(start), macros(final)
-differences = []
-for name in sorted(set(before) | set(after)):
-    if name not in after:
-        differences.append(f"{name} only in the start")
-    elif name not in before:
-        differences.append(f"{name} only in the final")
-    elif before[name] != after[name]:
-        (master, x, y, orient), (master2, x2, y2, orient2) = before[name], after[name]
-        differences.append(f"{name} {master} at {um(x)} {um(y)} {orient} became {master2} at {um(x2)} {um(y2)} {orient2}")
-alike = len(set(before) & set(after)) - sum(1 for d in differences if " became " in d)
-check("macros", bool(before) and not differences,
-      f"{alike} of {len(before)} alike (name, master, location, orientation)", differences)
+def compare_places(name, before, after):
+    differences = []
+    for inst in sorted(set(before) | set(after)):
+        if inst not in after:
+            differences.append(f"{inst} only in the start")
+        elif inst not in before:
+            differences.append(f"{inst} only in the final")
+        elif before[inst] != after[inst]:
+            (master, x, y, orient), (master2, x2, y2, orient2) = before[inst], after[inst]
+            differences.append(f"{inst} {master} at {um(x)} {um(y)} {orient} became {master2} at {um(x2)} {um(y2)} {orient2}")
+    alike = len(set(before) & set(after)) - sum(1 for d in differences if " became " in d)
+    check(name, bool(before) and not differences,
+          f"{alike} of {len(before)} alike (name, master, location, orientation)", differences)
+
+
+compare_places("macros", macros(start), macros(final))
+compare_places("spares", spares(start), spares(final))
 
 
 # power grid, each net and layer
