@@ -63,7 +63,7 @@ proc guide_nets {nets top_layer} {
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. That net then loses its wires as well and the
 # route is run again, each round in a session of its own (flow/route_round.tcl)
-# from the database as it is now. The routed database is written to OUT, and
+# from the database as it is now. A seventh round frees every net. The routed database is written to OUT, and
 # the result is the number of nets freed that way and the router's count of
 # violations, with DEF as well if asked. This session keeps the unrouted
 # database, whose netlist is the routed one's.
@@ -74,7 +74,11 @@ proc route_changed {out {def ""}} {
   if {$def ne ""} {
     lappend settings ROUTE_DEF=$def
   }
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 7} {incr round} {
+    # the stock recipe's last resort: every wire freed, every guide kept
+    if {$round == 6} {
+      lappend settings ROUTE_FREE_ALL=1
+    }
     set status 0
     if {[catch {exec env {*}$settings openroad -no_init -no_splash -threads $::env(THREADS) -exit \
         flow/route_round.tcl >@ stdout 2>@ stderr} message options]} {
@@ -91,7 +95,7 @@ proc route_changed {out {def ""}} {
       return $result
     }
   }
-  error "route_changed: the router still stops after four rounds"
+  error "route_changed: the router still stops after seven rounds"
 }
 
 # The resizer reports each change to the global router, which crashed

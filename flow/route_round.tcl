@@ -14,6 +14,13 @@ if {[file exists $out.blocked]} {
   set blocked [split [string trim [read $handle]] "\n"]
   close $handle
 }
+if {[info exists ::env(ROUTE_FREE_ALL)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend blocked [$net getName]
+    }
+  }
+}
 foreach name $blocked {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
