@@ -399,7 +399,8 @@ build/signoff/band-$(VARIANT)/report.json: | band-route
 # Every level from a clean checkout to GDS, the sign-off command on the top
 # and the project's own checks side by side. Each check runs with its fault
 # target in one job, since the two share a work folder; every check runs
-# and the failures are listed.
+# and the failures are listed. The layouts are brought up to date first and
+# in one job, since four checks finding a stale stage would each build it.
 OWN_UNITS = check-levels scan-shift xcheck flat-timing idle-power outline band-power top-drop \
 	handoff-sdc pin-slew $(if $(filter profile,$(VARIANT)),check-frozen)
 OWN_JOBS = 4
@@ -416,6 +417,7 @@ own-%:
 	done
 
 signoff: views build/signoff/band-$(VARIANT)/report.json
+	@$(MAKE) --no-print-directory band-route demb-route
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/*.result $(OWN_DIR)/*.log
 	@signoff run $(call signoff_config,demb) -j $(THREADS) > $(OWN_DIR)/signoff-demb.log 2>&1 & top=$$!; \

@@ -6,8 +6,11 @@
 # floorplanned first; then the two revisions run side by side, the profile
 # waiting at each level for the base database that it reads: the base top's
 # floorplan before its own top, and the base top's final database, which
-# its frozen checks compare against, before its sign-off. Each revision's
-# log is build/release/REVISION.log; the summary lists every verdict line.
+# its frozen checks compare against, before its sign-off. The two
+# sign-off phases run one after the other: each runs the top's sign-off and
+# four own checks at once, and both together ran the machine out of memory.
+# Each revision's log is build/release/REVISION.log; the summary lists every
+# verdict line.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,6 +50,9 @@ base() {
   touch $out/top-final.done
   wait $band
   make signoff THREADS=$threads
+  local status=$?
+  touch $out/base-signoff.done
+  return $status
 }
 
 profile() {
@@ -57,11 +63,13 @@ profile() {
   make VARIANT=profile demb-route THREADS=$threads || return 1
   await top-final || return 1
   wait $band
+  make VARIANT=profile views THREADS=$threads || return 1
+  await base-signoff || return 1
   make VARIANT=profile signoff THREADS=$threads
 }
 
 say "base and profile side by side"
-( base >> $out/base.log 2>&1 || { touch $out/base.failed; exit 1; } ) &
+( base >> $out/base.log 2>&1 || { touch $out/base.failed $out/base-signoff.done; exit 1; } ) &
 base_pid=$!
 ( profile > $out/profile.log 2>&1 || { touch $out/profile.failed; exit 1; } ) &
 profile_pid=$!
