@@ -35,23 +35,37 @@ def fail(message):
     sys.exit(1)
 
 
-# band power and drop limit
-with open(args.config, "rb") as handle:
-    config = tomllib.load(handle)
-limits = {}
-if "include" in config:
-    with open(config["include"], "rb") as handle:
-        limits = tomllib.load(handle)
+# band power and drop limit, from the configuration and every file it includes
+def merge(into, found):
+    for key, value in found.items():
+        if isinstance(value, dict):
+            into.setdefault(key, {}).update(value)
+        else:
+            into[key] = value
+
+
+def load_config(path):
+    with open(path, "rb") as handle:
+        found = tomllib.load(handle)
+    included = found.pop("include", [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        merge(merged, load_config(name))
+    merge(merged, found)
+    return merged
+
+
+config = load_config(args.config)
 macro_mw = config.get("power", {}).get("macro_mw", {})
 if "demb_band" not in macro_mw:
     fail(f"{args.config} gives no [power] macro_mw.demb_band")
 band_watts = macro_mw["demb_band"] * 1e-3
-limit_pct = {**limits.get("limits", {}), **config.get("limits", {})}.get("ir_drop_pct")
+limit_pct = config.get("limits", {}).get("ir_drop_pct")
 if limit_pct is None:
-    fail(f"{args.config} and its include give no [limits] ir_drop_pct")
-supply_layer = {**limits.get("routing", {}), **config.get("routing", {})}.get("top_supply_layer")
+    fail(f"{args.config} and its includes give no [limits] ir_drop_pct")
+supply_layer = config.get("routing", {}).get("top_supply_layer")
 if supply_layer is None:
-    fail(f"{args.config} and its include give no [routing] top_supply_layer")
+    fail(f"{args.config} and its includes give no [routing] top_supply_layer")
 
 if not os.path.exists(args.odb):
     fail(f"{args.odb} does not exist")
