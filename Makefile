@@ -260,15 +260,17 @@ FORCE:
 
 # profile revision: the patches in eco/ applied to a copy of rtl/
 .PHONY: profile-rtl model proof ci
+# Two makes of the release can run this at once, and the one that removed
+# the folder stopped the other's stamp (missing input), so each patches a
+# copy of its own and then replaces only the files whose content differs.
 profile-rtl:
-	@rm -rf build/profile
 	@mkdir -p build/profile
-	@cp -r rtl build/profile/
-	@patch -d build/profile -p1 -s --no-backup-if-mismatch < eco/profile_band.patch
-	@patch -d build/profile -p1 -s --no-backup-if-mismatch < eco/profile_top.patch
-ifneq ($(SEGMENTS),)
-	@sed -i 's/SEGMENTS = [0-9]*/SEGMENTS = $(SEGMENTS)/' build/profile/rtl/demb_band.sv build/profile/rtl/band_ctrl.sv build/profile/rtl/demb_regs.sv
-endif
+	@work=$$(mktemp -d build/profile-rtl.XXXXXX) && \
+	  cp -r rtl $$work/ && \
+	  patch -d $$work -p1 -s --no-backup-if-mismatch < eco/profile_band.patch && \
+	  patch -d $$work -p1 -s --no-backup-if-mismatch < eco/profile_top.patch && \
+	  $(if $(SEGMENTS),sed -i 's/SEGMENTS = [0-9]*/SEGMENTS = $(SEGMENTS)/' $$work/rtl/demb_band.sv $$work/rtl/band_ctrl.sv $$work/rtl/demb_regs.sv &&) \
+	  rsync -rc --delete $$work/rtl/ build/profile/rtl/; status=$$?; rm -rf $$work; exit $$status
 	@echo "profile RTL in build/profile/rtl"
 
 ifeq ($(VARIANT),profile)
