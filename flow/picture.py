@@ -28,6 +28,7 @@ COLOURS = {
     "macro": (70, 70, 70),
     "macro_edge": (20, 20, 20),
     "pin": (200, 0, 160),
+    "spare": (255, 140, 0),
 }
 
 
@@ -74,6 +75,19 @@ for inst in block.getInsts():
     category = kind(inst.getMaster())
     if category:
         fill(rect, COLOURS[category])
+# spare clusters, drawn a little larger than they are so that they show
+clusters = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        box = inst.getBBox()
+        cluster = name.split("_")[1]
+        x0, y0, x1, y1 = clusters.get(cluster, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        clusters[cluster] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+grow = int(1.5 / scale)
+for x0, y0, x1, y1 in clusters.values():
+    fill((x0 - grow, y0 - grow, x1 + grow, y1 + grow), COLOURS["spare"])
+
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
