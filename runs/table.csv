@@ -122,3 +122,15 @@ demb-base-20,demb,base,cts,0.0,0.0,15.0,,,1238.3,5.4
 demb-base-20,demb,base,grt,0.0,0.0,10.6,0,,1244.8,5.4
 demb-base-20,demb,base,eco_extracted,-2.3,-10.3,0.7,,0,1244.8,5.4
 demb-base-20,demb,base,final,0.0,0.0,11.6,0,0,1248.0,5.4
+band-base-18,band,base,cts,0.0,0.0,14.7,,,4295.2,50.8
+band-base-18,band,base,grt,0.0,0.0,15.0,0,,4307.1,50.9
+band-base-18,band,base,eco_extracted,0.0,0.0,4.5,,0,4307.1,50.9
+band-base-18,band,base,final,0.0,0.0,9.9,0,0,4326.8,51.2
+demb-base-21,demb,base,cts,0.0,0.0,15.0,,,1238.3,5.4
+demb-base-21,demb,base,grt,0.0,0.0,10.6,0,,1244.8,5.4
+demb-base-21,demb,base,eco_extracted,-2.3,-10.3,0.7,,0,1244.8,5.4
+demb-base-21,demb,base,final,0.0,0.0,11.6,0,0,1248.0,5.4
+band-profile-4,band,profile,cts,0.0,0.0,13.0,,,4599.1,54.4
+band-profile-4,band,profile,grt,0.0,0.0,11.9,0,,4618.7,54.6
+band-profile-4,band,profile,eco_extracted,0.0,0.0,7.1,,0,4618.7,54.6
+band-profile-4,band,profile,final,0.0,0.0,9.0,0,0,4631.8,54.8

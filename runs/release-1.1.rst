@@ -1,0 +1,216 @@
+release-1.1: make release of both revisions from a clean checkout
+===================================================================
+
+Release 1.1 is commit 8fc76bf on main. A fresh clone of that commit, with
+no folder beside it, an empty build folder and an empty home folder, ran
+``make release THREADS=8`` (``scripts/release.sh``) on the 15-core machine
+from 13:56:56 UTC. The base finished at 18:46:19 (4 h 49 min, with
+the own check failure below); the profile's part had not ended when this
+record was written (19:03 UTC), and the working session that ran it ends
+before it could. The environment held only
+``HOME``, ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR``. Nothing in
+the tree was touched by hand during the run. The lock check is not
+applicable without a folder beside the clone, so each level runs one check
+fewer than in a development checkout.
+
+Earlier attempts
+----------------
+
+Two earlier starts did not give a release, and their build folders are gone
+with the machine that ran them:
+
+* 49ba2df: stopped after 1 h 37 min. Development own checks run in another
+  checkout at the same time found a stage there out of date and built it in
+  four jobs at once, and the kernel's memory killer stopped the release's
+  profile band route (``route_changed: round 1 failed: child killed: kill
+  signal``). de581eb made the two revisions' sign-off phases run one after
+  the other and brings the layouts up to date in one job before the own
+  checks start.
+* de581eb: built and signed off the base revision (2 h 14 min) and the
+  profile band, with the verdicts and figures that this run gives again
+  (see below), and then stopped the profile top's synthesis: two makes ran
+  the phony ``profile-rtl`` at once, and one removed the folder while the
+  other hashed it (``stamp.sh: missing input build/profile/rtl/sync_2ff.sv``).
+  The same run's ``make top-drop`` stopped on a TypeError, since the
+  sign-off configurations include a list of files. 6104594 and 7b9d918 fix
+  the two; the machine was shut down before the rest of that tree finished.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Figures
+   * - band, base
+     - band-base-18
+     - SIGNOFF PASS, 28 checks
+     - setup +11.6 ps (SS), hold +9.9 ps (FF), port skew 34.8 ps (SS),
+       clock pin slew 52.3 ps (TT), drop 0.354% (VSS), 42.79 mW, cell area
+       4,267.2 um2, 31,884 cells, 0 DRC; mutants 30 of 30 and 20 of 20
+   * - top, base
+     - demb-base-21
+     - SIGNOFF OPEN, 28 checks pass; open: ir ('tool:' row, 1.391% VDD)
+     - setup +8.6 ps (SS), hold +11.6 ps (FF), port skew 30.0 ps (func,
+       SS) and 46.4 ps (shift, SS), clock pin slew 53.5 ps (TT), 192.79 mW,
+       cell area 1,055.2 um2, 0 DRC; mutants 28 of 30 and 19 of 20
+   * - band, profile
+     - band-profile-4
+     - SIGNOFF PASS, 29 checks (frozen among them, against band-base-18)
+     - setup +30.3 ps (SS), hold +9.0 ps (FF), port skew 13.5 ps (SS),
+       clock pin slew 52.1 ps (TT), drop 0.315% (VSS), 42.89 mW, cell area
+       4,572.2 um2, 34,147 cells, 0 DRC; mutants 30 of 30 and 20 of 20
+   * - top, profile
+     - demb-profile-4
+     - not finished
+     - in its hold ECO stage at 19:03 (first router pass of the ECO route); its sign-off and the profile's own checks, ``make check-frozen`` among them, had not run
+
+The profile band's hold ECO added 182 cells and changed 358 nets, and its
+route ran in four rounds, as in band-profile-3: three stopped on a pin
+without access point (DRT-1231) and freed the blocked net for the next::
+
+    route_round: u_ctrl.pending_profile\[0\]\[5\]$_SDFFCE_PN1P_/SE has no access point, net2690 is freed next round
+    [INFO DRT-0199]   Number of violations = 603.
+    [INFO DRT-0199]   Number of violations = 295.
+    route_round: u_cmul0.re_re_e9\[29\]$_DFFE_PP_/D has no access point, _00407_ is freed next round
+    [INFO DRT-0199]   Number of violations = 603.
+    [INFO DRT-0199]   Number of violations = 300.
+    route_round: bin_pipe\[0\]\[535\]$_DFFE_PP_/D has no access point, bin_pipe\[0\]\[471\] is freed next round
+    [INFO DRT-0199]   Number of violations = 609.
+    [INFO DRT-0199]   Number of violations = 295.
+    [INFO DRT-0199]   Number of violations = 303.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage ran from 15:23 to 18:08 (the base band's, in one round, from
+15:00 to 15:42), on a machine loaded as described under scan-shift below;
+361 nets were routed in the end. Its frozen table (ports, pins, pin
+order, outline, the base band's SRAM places and grid) passed against the
+base band of the same run.
+
+The base figures equal, to the last digit, those of the de581eb run and of
+the development runs band-base-17 and demb-base-20. The base band's hold
+ECO added 280 cells and routed 563 changed nets in one round (704, 189,
+188, 3, then 0 violations, no stop); the top's added 57 cells and routed
+85 nets.
+
+R6, the top's registers against each band's port-register mean, from
+``build/demb-base/reports/6_final_clock.rpt`` (offset in ps, SS and FF)::
+
+    ok   u_band0  slow  pin  251.8 insertion  272.7 target  524.5 top mean  530.2 offset    5.8
+    ok   u_band1  slow  pin  259.7 insertion  272.7 target  532.4 top mean  530.2 offset   -2.2
+    ok   u_band2  slow  pin  259.5 insertion  272.7 target  532.2 top mean  530.2 offset   -2.0
+    ok   u_band3  slow  pin  264.6 insertion  272.7 target  537.3 top mean  530.2 offset   -7.0
+    ok   u_band0  fast  pin  166.8 insertion  165.9 target  332.7 top mean  339.6 offset    6.9
+    ok   u_band1  fast  pin  174.3 insertion  165.9 target  340.2 top mean  339.6 offset   -0.6
+    ok   u_band2  fast  pin  171.0 insertion  165.9 target  336.9 top mean  339.6 offset    2.7
+    ok   u_band3  fast  pin  180.8 insertion  165.9 target  346.7 top mean  339.6 offset   -7.1
+
+Own checks, base (make signoff)
+-------------------------------
+
+Every own check and fault case passed except ``scan-shift``:
+
+* flat timing: func setup +8.3 ps (SS), hold +6.5 ps (FF); shift hold
+  +40.8 ps (SS) and +15.2 ps (FF); the fault case fails as it must.
+* idle power: band 2.8% of full load, top with its four bands 4.1%
+  (3.718 mW against 89.777 mW; the top's own cells 26.9%).
+* check-levels (channels 11.88 um, SLVT 0.4% at the top, pins on their
+  sides), outline (band 51.2% routed), band-power (44.00 mW given, 42.79 mW
+  measured), top-drop (0.031% on VDD and VSS; the single-attach fault reads
+  1.391% and fails), handoff-sdc-fault, pin-slew (worst band input
+  ``u_band0/scan_en`` 202.8 ps), xcheck, and their fault cases.
+* scan-shift: FAIL. The six band chains shifted through (509 and 510
+  flops), but the top's Verilator build was stopped by the check's 600 s
+  time-out (``verilator build failed or timed out``). It ran while the
+  machine carried, beside the release, a ``signoff run --release`` and the
+  start of ``make eco-cases`` that were started by hand in the same tree,
+  with a load average of 24 to 29 on 15 cores. The fault case (a broken
+  band chain) was caught. Once the base phase had ended,
+   ``bash scripts/scan_shift.sh demb`` was run by hand in the same tree
+   (18:48 to 18:50, its log in ``build/signoff-release``): the build
+   finished and the top's 28 chains shifted through (28 of 28 chains pass,
+   the bands' chains among them). The release's own verdict on this check
+   stays FAIL; the rerun is not the release run's.
+
+Release bars
+------------
+
+``signoff run signoff/band.toml --release -j 4 --out
+build/signoff-release/band-base``: SIGNOFF PASS, 28 checks. ``signoff run signoff/band_profile.toml
+--release -j 4 --out build/signoff-release/band-profile``: running at 19:03.
+It was not run on the tops, which are OPEN on the drop analysis's 'tool:'
+row and so cannot pass the release bars.
+
+The 'tool:' row was tried again: the release's sign-off of the base top
+ran signoff 1.6d's drop analysis and read the same 1.391% VDD (9.74 mV at
+``u_band3``, 83.16, 315.717 um), and 1.146% VSS.
+
+Metal-only cases
+----------------
+
+``make -k eco-cases THREADS=8`` was started in the release tree at 17:11
+beside the release, stopped at 17:48 to take load off the base's own
+checks, and started again at 18:12 beside the profile top's layout, at a
+lower priority. At 19:03 ``band_gate`` was in its route (150 violations after the first pass); ``band_status``, ``demb_status`` and ``demb_scratch`` had not started, so no case has a verdict on the release's databases.
+
+``demb_scratch`` had failed on the development databases (band-base-17 and
+demb-base-20, commit 88eaa7b): the router stopped in its sixth pass with
+``vector<bool>::_M_fill_insert`` at 95 violations. The guides that the
+stage wrote for the changed nets crossed the bands: the stage found the
+instances that a new cell joins by cutting pin names at the first '/',
+which at the top, where instance names hold slashes (``u_regs/...``),
+found no partner, so the nearest-spare search started at the die's origin
+and took spares of cluster 0, about 150 um from the change. The input was
+wrong, so the stage was fixed (1a38061): a pin's instance is found through
+the database, and the stage stops when a new cell has no partner. Run
+again in the development checkout on the same databases, the case took
+``spare_3_nand2_1`` (18.3 um from its partners) and ``spare_5_inv_0``
+(44.2 um), the router went from 71 violations to 43, 43, 3, 3 and 0, and
+the case passed sign-off's frozen, equivalence, routing and timing checks.
+That run's logs were lost with its machine; its figures are those that
+were read from them at the time.
+
+Margins that moved with the spares
+----------------------------------
+
+Clock pin slew at TT (limit 60 ps) read 44.3 ps in the band and 33.9 ps at
+the top in release 1.0, and reads 52.3 and 53.5 ps here (profile band
+52.1 ps). Sign-off's lines::
+
+    slew/func/TT 52.291 ps (at most 60), u_table.u_bank0_hi.wdata[35]$_DFFE_PP_/CLK; 0 of 3057 pins over
+    slew/func/TT 53.496 ps (at most 60), u_regs/cfg_req[0]$_SDFF_PN0_/CLK; 0 of 1037 pins over
+
+No ECO step raised them. The hold ECO's reports before and after the stage
+(development runs band-base-17 and demb-base-20, whose layouts this run
+repeats) move the worst clock pin slew by -0.12 ps in the band and 0.00 ps
+at the top, and ``PORT_LATE_PS`` removes delay buffers ahead of port
+registers, not leaf drivers. The rise comes from the tree step:
+
+* Band: ``u_table.u_bank0_hi.wdata[35]`` hangs on ``clknet_3_1_0__26132_``,
+  driven by the BUFx12 ``clkbuf_3_1_0__26132_`` at (54.6, 36.2) um, while its
+  sinks lie at x = 82 to 104 um (11.8 fF of wire). The clock trim step
+  (``flow/clock_trim.tcl``) upsizes or splits a leaf whose slow-corner slew
+  is over ``CLOCK_TRIM_SLEW_PS`` (55 ps) at placement; its estimate for this
+  leaf, 54.0 ps, is under the trigger, so the leaf was left.
+* Top: ``u_regs/cfg_req[0]`` sits behind the far half of a leaf that the
+  trim step split in its third and last round (the far half's BUFx8 is
+  placed 69 um from the driver it splits), and no later round measures the
+  split leaf again (62.1 ps estimated at the slow corner after the split).
+
+Both are under the limit with 6.5 ps or more to spare. The fix belongs in
+the tree step (one more trim round after the last split, or a lower
+trigger), and it changes every clock arrival, the port budgets and the R6
+balance of both levels, so it is not in 1.1 and stands as an open item.
+
+Port skew at the top: the README stated the limit as 44.45 ps while
+demb-base-20 read 46.4 ps and passed. Sign-off's clocks check applies
+44.45 ps in func and 0.5 ns in shift; 46.4 ps is the shift figure::
+
+    port_skew/func/SS/clk_core 0.030007 ns (at most 0.04445), u_stitch/out_data[235]$_SDFF_PN0_/CLK at 0.5002, mean 0.5302; 0 of 301 port registers over
+    port_skew/shift/SS/clk_core 0.046431 ns (at most 0.5), u_rst/band_rst_n[3]$_DFF_P_/CLK at 0.5767, mean 0.5302; 0 of 310 port registers over
+
+The README's targets table now gives both.
