@@ -8,8 +8,15 @@ from 13:56:56 UTC. The base finished at 18:46:19 (4 h 49 min, with
 the own check failure below); the profile's part had not ended when this
 record was written (19:03 UTC), and the working session that ran it ends
 before it could. The environment held only
-``HOME``, ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR``. Nothing in
-the tree was touched by hand during the run. The lock check is not
+``HOME``, ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR``. No file that
+the release reads or writes was changed by hand. Three runs were started by
+hand in the same tree while it ran, each writing only a folder of its own:
+``signoff run --release`` on each band (``build/signoff-release``), ``make
+eco-cases`` (``build/cases``) and, after the base had finished, the top's
+scan-shift check again. With CI's run of 8fc76bf in another clone during
+the first 45 minutes, they loaded the machine beyond its 15 cores (load
+average 22 to 29), which is why the base took 4 h 49 min here against
+2 h 14 min in the de581eb run below, and why the scan-shift check timed out. The lock check is not
 applicable without a folder beside the clone, so each level runs one check
 fewer than in a development checkout.
 
