@@ -20,6 +20,9 @@ average 22 to 29), which is why the base took 4 h 49 min here against
 applicable without a folder beside the clone, so each level runs one check
 fewer than in a development checkout.
 
+CI of the release commit: ``bash .ci/run`` in a fresh clone of 8fc76bf
+with an empty home folder passed 16 of 16 steps (13:57 to 14:12).
+
 Earlier attempts
 ----------------
 
