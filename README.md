@@ -27,15 +27,18 @@ nine spare clusters along the south and east edges, is in
 | Release | Commit | Record |
 |---|---|---|
 | 1.0 | 6d803d5 | `runs/release-1.0.rst` |
-| 1.1 | 8fc76bf | `runs/release-1.1.rst` |
+| 1.1 (incomplete: the profile top did not finish) | 8fc76bf | `runs/release-1.1.rst` |
 
 ## Status
 
-Release 1.1 (8fc76bf) is what one `make release THREADS=8` of that commit
-gave from a clean checkout (`runs/release-1.1.rst`): both revisions with
-spare cells at both levels, a hold ECO that routes only the nets it changes
-(in rounds, each in a fresh router session), and the metal-only ECO stage.
-The table below and the targets table are that run's.
+Release 1.1 is commit 8fc76bf: both revisions with spare cells at both
+levels, a hold ECO that routes only the nets it changes (in rounds, each in
+a fresh router session), and the metal-only ECO stage. One `make release
+THREADS=8` of it from a clean checkout (`runs/release-1.1.rst`) built and
+signed off the base revision and the profile band; the profile top had not
+finished when the working session that ran it ended, so release 1.1 is
+incomplete, and the profile top's last sign-off is release 1.0's (without
+spares). The table below and the targets table are that run's.
 
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
