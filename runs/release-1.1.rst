@@ -165,7 +165,7 @@ Metal-only cases
 ``make -k eco-cases THREADS=8`` was started in the release tree at 17:11
 beside the release, stopped at 17:48 to take load off the base's own
 checks, and started again at 18:12 beside the profile top's layout, at a
-lower priority. At 19:03 ``band_gate`` was in its route (150 violations after the first pass); ``band_status``, ``demb_status`` and ``demb_scratch`` had not started, so no case has a verdict on the release's databases.
+lower priority. At 19:06 it was stopped again, to leave the machine to the profile top's ECO and sign-off: ``band_gate`` was in its route (150 and 105 violations after its first two passes), and ``band_status``, ``demb_status`` and ``demb_scratch`` had not started, so no case has a verdict on the release's databases.
 
 ``demb_scratch`` had failed on the development databases (band-base-17 and
 demb-base-20, commit 88eaa7b): the router stopped in its sixth pass with

@@ -101,7 +101,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | profile top of release 1.1, and the profile's own checks | not finished | the release run began at 13:57 in a working session that could not hold all of it: the base and the profile band were signed off, and the profile top was in its hold ECO at 18:54. Its sign-off, `make check-frozen` and the profile's other own checks did not run in release 1.1; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in release 1.1 | FAIL (base top) | the top's Verilator build hit the check's 600 s time-out while runs started by hand beside the release loaded the machine (load average 24 to 29 on 15 cores); run again in the same tree afterwards, 28 of 28 chains pass. The release's verdict stays FAIL (`runs/release-1.1.rst`) |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| metal-only cases on release 1.1's databases | not finished | `make eco-cases` was started in the release tree beside the profile's layout; `band_gate` was still routing when this table was written, and `band_status`, `demb_status` and `demb_scratch` did not run there. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases |
+| metal-only cases on release 1.1's databases | not finished | `make eco-cases` was started in the release tree beside the profile's layout; `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run there. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
 
 ## Own checks
