@@ -76,7 +76,7 @@ Verdicts
    * - top, profile
      - demb-profile-4
      - not finished
-     - in its hold ECO stage at 19:03 (first router pass of the ECO route); its sign-off and the profile's own checks, ``make check-frozen`` among them, had not run
+     - routed by 19:10: the hold ECO added 124 cells and routed 200 nets (510, 164, 164, 3, then 0 violations in one round), and the final report reads setup +2.8 ps and hold +11.0 ps (FF); R6 offsets -11.0 to +10.4 ps (SS) and -7.8 to +8.2 ps (FF), within 20 ps. Its sign-off and the profile's own checks, ``make check-frozen`` among them, are in the Profile top section below
 
 The profile band's hold ECO added 182 cells and changed 358 nets, and its
 route ran in four rounds, as in band-profile-3: three stopped on a pin
@@ -224,3 +224,8 @@ demb-base-20 read 46.4 ps and passed. Sign-off's clocks check applies
     port_skew/shift/SS/clk_core 0.046431 ns (at most 0.5), u_rst/band_rst_n[3]$_DFF_P_/CLK at 0.5767, mean 0.5302; 0 of 310 port registers over
 
 The README's targets table now gives both.
+
+Profile top
+-----------
+
+@PROFILE_TOP@

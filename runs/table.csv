@@ -134,3 +134,7 @@ band-profile-4,band,profile,cts,0.0,0.0,13.0,,,4599.1,54.4
 band-profile-4,band,profile,grt,0.0,0.0,11.9,0,,4618.7,54.6
 band-profile-4,band,profile,eco_extracted,0.0,0.0,7.1,,0,4618.7,54.6
 band-profile-4,band,profile,final,0.0,0.0,9.0,0,0,4631.8,54.8
+demb-profile-4,demb,profile,cts,0.0,0.0,14.9,,,1257.8,5.5
+demb-profile-4,demb,profile,grt,0.0,0.0,8.6,0,,1276.2,5.6
+demb-profile-4,demb,profile,eco_extracted,-15.4,-105.0,-5.5,,0,1276.2,5.6
+demb-profile-4,demb,profile,final,0.0,0.0,11.0,0,0,1283.1,5.6

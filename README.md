@@ -78,7 +78,7 @@ on the configuration bus, since the north band's return missed setup by
 | top clock pin slew at TT | at most 60 ps | 53.5 ps | not finished in the release run (Open items) | the same |
 | top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not finished in the release run (Open items) | the same |
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
-| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +5.8 and +6.9 ps, band 1 -2.2 and -0.6 ps, band 2 -2.0 and +2.7 ps, band 3 -7.0 and -7.1 ps | not finished in the release run (Open items) | demb-base-21, demb-profile-4 (`6_final_clock.rpt`) |
+| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +5.8 and +6.9 ps, band 1 -2.2 and -0.6 ps, band 2 -2.0 and +2.7 ps, band 3 -7.0 and -7.1 ps | band 0 -11.0 and -6.7 ps, band 1 -5.5 and -7.8 ps, band 2 +9.0 and +8.2 ps, band 3 +10.4 and +3.8 ps (routed layout; its sign-off did not finish) | demb-base-21, demb-profile-4 (`6_final_clock.rpt`) |
 | flat timing, func and shift, SS and FF | 0 ps | func setup +8.3 ps (SS), hold +6.5 ps (FF); shift hold +15.2 ps (FF) | not finished in the release run (Open items) | `make flat-timing` in the release run |
 | idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | not finished in the release run (Open items) | `make idle-power` in the release run |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
