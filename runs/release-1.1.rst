@@ -228,4 +228,4 @@ The README's targets table now gives both.
 Profile top
 -----------
 
-@PROFILE_TOP@
+At 19:17 the profile's hand-off views were being written, and the sign-off of the profile top had not started.
