@@ -151,7 +151,8 @@ Release bars
 
 ``signoff run signoff/band.toml --release -j 4 --out
 build/signoff-release/band-base``: SIGNOFF PASS, 28 checks. ``signoff run signoff/band_profile.toml
---release -j 4 --out build/signoff-release/band-profile``: running at 19:03.
+--release -j 4 --out build/signoff-release/band-profile``: SIGNOFF PASS,
+29 checks (frozen among them).
 It was not run on the tops, which are OPEN on the drop analysis's 'tool:'
 row and so cannot pass the release bars.
 
@@ -228,4 +229,12 @@ The README's targets table now gives both.
 Profile top
 -----------
 
-At 19:17 the profile's hand-off views were being written, and the sign-off of the profile top had not started.
+The profile's hand-off views were written by 19:26 (the top's hand-off SDC
+read back: setup +2.7 ps at SS, hold +11.0 ps at FF, shift hold +12.7 ps at
+FF). The profile's sign-off phase then began. By 19:40 these own checks had
+passed with their fault cases where they have one: xcheck, check-levels,
+outline, band-power, top-drop (0.031% on VDD and VSS; the single-attach
+fault fails as it must) and flat-timing (func setup +2.7 ps at SS, hold
++7.0 ps at FF; shift hold +40.3 ps at SS and +13.6 ps at FF). The
+sign-off of the profile top, scan-shift, idle-power, pin-slew and
+check-frozen were still running.

@@ -43,7 +43,7 @@ spares). The table below and the targets table are that run's.
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
 | band, base | band-base-18 | **SIGNOFF PASS**, 28 checks; `--release` passes (28 checks) | 8fc76bf |
-| band, profile | band-profile-4 | **SIGNOFF PASS**, 29 checks, `[frozen]` against the base band of the same run; `--release` running when this table was written | 8fc76bf |
+| band, profile | band-profile-4 | **SIGNOFF PASS**, 29 checks, `[frozen]` against the base band of the same run; `--release` passes (29 checks) | 8fc76bf |
 | top, base | demb-base-21 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 8fc76bf |
 | top, profile | demb-profile-4 | not finished: the release run's profile top had reached its hold ECO when this table was written (see Open items) | 8fc76bf |
 
@@ -79,7 +79,7 @@ on the configuration bus, since the north band's return missed setup by
 | top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not finished in the release run (Open items) | the same |
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
 | top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +5.8 and +6.9 ps, band 1 -2.2 and -0.6 ps, band 2 -2.0 and +2.7 ps, band 3 -7.0 and -7.1 ps | band 0 -11.0 and -6.7 ps, band 1 -5.5 and -7.8 ps, band 2 +9.0 and +8.2 ps, band 3 +10.4 and +3.8 ps (routed layout; its sign-off did not finish) | demb-base-21, demb-profile-4 (`6_final_clock.rpt`) |
-| flat timing, func and shift, SS and FF | 0 ps | func setup +8.3 ps (SS), hold +6.5 ps (FF); shift hold +15.2 ps (FF) | not finished in the release run (Open items) | `make flat-timing` in the release run |
+| flat timing, func and shift, SS and FF | 0 ps | func setup +8.3 ps (SS), hold +6.5 ps (FF); shift hold +15.2 ps (FF) | func setup +2.7 ps (SS), hold +7.0 ps (FF); shift hold +13.6 ps (FF) | `make flat-timing` in the release run |
 | idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | not finished in the release run (Open items) | `make idle-power` in the release run |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
 | mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 30 of 30, 20 of 20; top not finished in the release run (Open items) | sign-off runs above |
