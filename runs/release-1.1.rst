@@ -235,6 +235,10 @@ FF). The profile's sign-off phase then began. By 19:40 these own checks had
 passed with their fault cases where they have one: xcheck, check-levels,
 outline, band-power, top-drop (0.031% on VDD and VSS; the single-attach
 fault fails as it must) and flat-timing (func setup +2.7 ps at SS, hold
-+7.0 ps at FF; shift hold +40.3 ps at SS and +13.6 ps at FF). The
-sign-off of the profile top, scan-shift, idle-power, pin-slew and
-check-frozen were still running.
++7.0 ps at FF; shift hold +40.3 ps at SS and +13.6 ps at FF). By 19:50
+these passed too, each with its fault case: scan-shift (6 of 6 band chains,
+28 of 28 top chains), pin-slew (worst band input ``u_band1/scan_en``
+200.8 ps) and check-frozen (band: 4 of 4 SRAMs, 576 of 576 spare cells and
+both grids alike with the base's; top: 10 of 10 macros and 144 of 144
+spare cells alike; the fault case's moved macro, strap and spare cell
+fail). The sign-off of the profile top and idle-power were still running.

@@ -98,7 +98,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
 | clock pin slew at TT, both levels | band 52.3 ps, top 53.5 ps (1.0: 44.3 and 33.9 ps), limit 60 ps | no limit crossed, and no ECO step raised them: across the hold ECO the worst clock pin slew moved by -0.12 ps (band) and 0.00 ps (top). Band: `u_table.u_bank0_hi.wdata[35]` hangs on a tree leaf (BUFx12 at (54.6, 36.2) um) whose sinks lie at x = 82 to 104 um; the clock trim step estimates 54.0 ps at placement, under its 55 ps trigger, so it leaves the leaf. Top: `u_regs/cfg_req[0]` sits behind the far half of a leaf that the trim step split in its last round (a BUFx8 placed 69 um from the driver it splits), and the split is not measured again. The fix belongs in the tree step (a further trim round after the last split, or a trigger below 55 ps), which changes every clock arrival and the R6 balance, so it is not in 1.1; `runs/release-1.1.rst` |
-| profile top of release 1.1, and the profile's own checks | not finished | the release run began at 13:57 in a working session that could not hold all of it: the base and the profile band were signed off, and the profile top was in its hold ECO at 18:54. Its sign-off, `make check-frozen` and the profile's other own checks did not run in release 1.1; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
+| profile top of release 1.1, and the profile's own checks | not finished | the release run began at 13:57 in a working session that could not hold all of it: the base and the profile band were signed off, and the profile top was routed by 19:10 and the profile's own checks xcheck, check-levels, outline, band-power, top-drop, flat-timing, scan-shift, pin-slew and check-frozen passed by 19:50, but the profile top's sign-off and idle-power had not finished when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in release 1.1 | FAIL (base top) | the top's Verilator build hit the check's 600 s time-out while runs started by hand beside the release loaded the machine (load average 24 to 29 on 15 cores); run again in the same tree afterwards, 28 of 28 chains pass. The release's verdict stays FAIL (`runs/release-1.1.rst`) |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
 | metal-only cases on release 1.1's databases | not finished | `make eco-cases` was started in the release tree beside the profile's layout; `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run there. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases |
@@ -122,7 +122,7 @@ failing on a bad input:
 | outline | `scripts/outline.py` | fails on an unrouted database | pass |
 | hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass |
 | slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass: worst band pin 202.8 ps (`u_band0/scan_en`); demb-base-17 failed it with 13 pins up to 942.8 ps |
-| profile's SRAM placement, spare cells and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` (a moved macro, strap and spare cell) | profile revision only; see Open items |
+| profile's SRAM placement, spare cells and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` (a moved macro, strap and spare cell) | pass at both profile levels: 4 of 4 SRAMs, 576 of 576 spare cells and both grids (band), 10 of 10 macros and 144 of 144 spare cells (top) alike with the base's; the fault fails |
 
 In release 1.1 the idle check reads, for the base, 2.8% of full load for
 the band and 4.1% for the top with its four bands (3.718 mW against
