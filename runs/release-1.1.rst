@@ -241,4 +241,16 @@ these passed too, each with its fault case: scan-shift (6 of 6 band chains,
 200.8 ps) and check-frozen (band: 4 of 4 SRAMs, 576 of 576 spare cells and
 both grids alike with the base's; top: 10 of 10 macros and 144 of 144
 spare cells alike; the fault case's moved macro, strap and spare cell
-fail). The sign-off of the profile top and idle-power were still running.
+fail). The sign-off of the profile top had not ended at 20:02, and its checks
+so far read (``build/checks/profile/own/signoff-demb.log``): 23 pass (equiv,
+crossings, slack, electrical, frozen, grid, bench, coverage, gatesim, power,
+routing, lvs among them), ir open on the 'tool:' row as at the base, and
+clocks FAIL on one clock pin's slew::
+
+    fail slew/func/TT: 66.435 ps (at most 60), u_cfg_stage1/band_we$_DFF_P_/CLK; 1 of 1037 pins over
+
+So the profile top of release 1.1 misses the clock pin slew limit by 6.4 ps
+on one register, the margin that the section below found thin at the base
+(53.5 ps). It is a functional miss of 1.1 and not a 'tool:' row: the fix
+belongs in the tree step as described below, in both revisions. Its mutants,
+drc and idle-power had not finished.

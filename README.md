@@ -45,7 +45,7 @@ spares). The table below and the targets table are that run's.
 | band, base | band-base-18 | **SIGNOFF PASS**, 28 checks; `--release` passes (28 checks) | 8fc76bf |
 | band, profile | band-profile-4 | **SIGNOFF PASS**, 29 checks, `[frozen]` against the base band of the same run; `--release` passes (29 checks) | 8fc76bf |
 | top, base | demb-base-21 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 8fc76bf |
-| top, profile | demb-profile-4 | not finished: the release run's profile top had reached its hold ECO when this table was written (see Open items) | 8fc76bf |
+| top, profile | demb-profile-4 | not finished at the session's end; its checks so far: 23 pass, ir open on the 'tool:' row, **clocks FAIL**: clock pin slew 66.4 ps at `u_cfg_stage1/band_we` (limit 60 ps) | 8fc76bf |
 
 The counts are one lower than in a development checkout, since the lock
 check is not applicable in a clone with no folder beside it. The tops are
@@ -75,7 +75,7 @@ on the configuration bus, since the north band's return missed setup by
 | band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | the same |
 | top setup and hold, sign-off | 0 ps | +8.6, +11.6 ps | not finished in the release run (Open items) | demb-base-21, demb-profile-4 |
 | top port skew at SS, func and shift | 44.45 ps in func, 0.5 ns in shift | 30.0 ps, 46.4 ps | not finished in the release run (Open items) | the same |
-| top clock pin slew at TT | at most 60 ps | 53.5 ps | not finished in the release run (Open items) | the same |
+| top clock pin slew at TT | at most 60 ps | 53.5 ps | **66.4 ps, FAIL** (`u_cfg_stage1/band_we`, one of 1,037 pins) | the same |
 | top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not finished in the release run (Open items) | the same |
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
 | top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +5.8 and +6.9 ps, band 1 -2.2 and -0.6 ps, band 2 -2.0 and +2.7 ps, band 3 -7.0 and -7.1 ps | band 0 -11.0 and -6.7 ps, band 1 -5.5 and -7.8 ps, band 2 +9.0 and +8.2 ps, band 3 +10.4 and +3.8 ps (routed layout; its sign-off did not finish) | demb-base-21, demb-profile-4 (`6_final_clock.rpt`) |
@@ -97,7 +97,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
-| clock pin slew at TT, both levels | band 52.3 ps, top 53.5 ps (1.0: 44.3 and 33.9 ps), limit 60 ps | no limit crossed, and no ECO step raised them: across the hold ECO the worst clock pin slew moved by -0.12 ps (band) and 0.00 ps (top). Band: `u_table.u_bank0_hi.wdata[35]` hangs on a tree leaf (BUFx12 at (54.6, 36.2) um) whose sinks lie at x = 82 to 104 um; the clock trim step estimates 54.0 ps at placement, under its 55 ps trigger, so it leaves the leaf. Top: `u_regs/cfg_req[0]` sits behind the far half of a leaf that the trim step split in its last round (a BUFx8 placed 69 um from the driver it splits), and the split is not measured again. The fix belongs in the tree step (a further trim round after the last split, or a trigger below 55 ps), which changes every clock arrival and the R6 balance, so it is not in 1.1; `runs/release-1.1.rst` |
+| clock pin slew at TT, both levels | band 52.3 ps, top 53.5 ps (1.0: 44.3 and 33.9 ps); profile top 66.4 ps, FAIL; limit 60 ps | the profile top of release 1.1 crosses the limit at `u_cfg_stage1/band_we`. At the base no ECO step raised them: across the hold ECO the worst clock pin slew moved by -0.12 ps (band) and 0.00 ps (top). Band: `u_table.u_bank0_hi.wdata[35]` hangs on a tree leaf (BUFx12 at (54.6, 36.2) um) whose sinks lie at x = 82 to 104 um; the clock trim step estimates 54.0 ps at placement, under its 55 ps trigger, so it leaves the leaf. Top: `u_regs/cfg_req[0]` sits behind the far half of a leaf that the trim step split in its last round (a BUFx8 placed 69 um from the driver it splits), and the split is not measured again. The fix belongs in the tree step (a further trim round after the last split, or a trigger below 55 ps), which changes every clock arrival and the R6 balance, so it is not in 1.1; `runs/release-1.1.rst` |
 | profile top of release 1.1, and the profile's own checks | not finished | the release run began at 13:57 in a working session that could not hold all of it: the base and the profile band were signed off, and the profile top was routed by 19:10 and the profile's own checks xcheck, check-levels, outline, band-power, top-drop, flat-timing, scan-shift, pin-slew and check-frozen passed by 19:50, but the profile top's sign-off and idle-power had not finished when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in release 1.1 | FAIL (base top) | the top's Verilator build hit the check's 600 s time-out while runs started by hand beside the release loaded the machine (load average 24 to 29 on 15 cores); run again in the same tree afterwards, 28 of 28 chains pass. The release's verdict stays FAIL (`runs/release-1.1.rst`) |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
