@@ -45,13 +45,16 @@ proc group_slew {group} {
   return [tcl::mathfunc::max {*}$slews]
 }
 
-# A leaf's register sinks in two halves, nearer and farther from the
-# driver, each behind a buffer of its own at its centroid, so that both
-# halves keep one arrival. A lone register gets a buffer of its own.
+# A leaf's register sinks in two clusters by place, each behind a buffer
+# of its own at its centroid, so that both keep one arrival. The clusters
+# are two-means on the sinks' locations, seeded with the two sinks farthest
+# apart: a split by distance from the driver put a register 96 um from
+# the rest into the same half, and the half's buffer at the centroid drove
+# it through a 72 um wire (73.5 ps at SS on the routed profile top, 66.4 ps
+# in sign-off's TT check). A lone register gets a buffer of its own.
 proc split_leaf {driver buffer_cell name} {
   set output [get_pins -of_objects [get_cells $driver] -filter "direction == output"]
   set net [get_nets -of_objects $output]
-  set origin [[sta::sta_to_db_inst [get_cells $driver]] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -59,18 +62,12 @@ proc split_leaf {driver buffer_cell name} {
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set distance [expr {abs($x - [$origin xMin]) + abs($y - [$origin yMin])}]
-    lappend loads [list $distance $pin $x $y]
+    lappend loads [list $pin $x $y]
   }
   if {![llength $loads]} {
     return 0
   }
-  set loads [lsort -real -index 0 $loads]
-  set half [expr {[llength $loads] / 2}]
-  set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
-  if {$half == 0} {
-    set parts [list {} $loads]
-  }
+  set parts [split_two_means $loads]
   foreach part $parts suffix {near far} {
     if {![llength $part]} {
       continue
@@ -79,9 +76,9 @@ proc split_leaf {driver buffer_cell name} {
     set sx 0.0
     set sy 0.0
     foreach load $part {
-      lappend pins [lindex $load 1]
-      set sx [expr {$sx + [lindex $load 2]}]
-      set sy [expr {$sy + [lindex $load 3]}]
+      lappend pins [lindex $load 0]
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 2]}]
     }
     set count [llength $pins]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
@@ -90,6 +87,67 @@ proc split_leaf {driver buffer_cell name} {
   }
   estimate_parasitics -placement
   return 1
+}
+
+# LOADS, a list of {pin x y}, in two clusters by Manhattan distance to the
+# clusters' centroids, seeded with the two loads farthest apart. One load
+# gives one cluster and an empty one.
+proc split_two_means {loads} {
+  if {[llength $loads] == 1} {
+    return [list {} $loads]
+  }
+  set best -1
+  foreach a $loads {
+    foreach b $loads {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $best} {
+        set best $d
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  set parts {}
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set next [list {} {}]
+    foreach load $loads {
+      lassign $load pin x y
+      set d0 [expr {abs($x - [lindex $centres 0 0]) + abs($y - [lindex $centres 0 1])}]
+      set d1 [expr {abs($x - [lindex $centres 1 0]) + abs($y - [lindex $centres 1 1])}]
+      set side [expr {$d1 < $d0 ? 1 : 0}]
+      lset next $side [concat [lindex $next $side] [list $load]]
+    }
+    if {$next eq $parts} {
+      break
+    }
+    set parts $next
+    set centres {}
+    foreach part $parts {
+      set sx 0.0
+      set sy 0.0
+      foreach load $part {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      lappend centres [list [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]]
+    }
+  }
+  return $parts
+}
+
+# The worst slew at CLOCK's register and macro clock pins, with its pin.
+proc worst_sink_slew {clock} {
+  set worst 0.0
+  set at ""
+  dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      if {[catch {get_full_name $pin} at]} {
+        set at $pin
+      }
+    }
+  }
+  return [list $worst $at]
 }
 
 # Leaf drivers whose sinks' slew at the slow corner is over SLEW_PS are

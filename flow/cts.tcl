@@ -197,6 +197,23 @@ foreach clock [dict keys [::clock_arrival::latencies [::clock_arrival::macros]]]
       break
     }
   }
+  # A round's last split was measured by nothing (the profile top's
+  # u_cfg_stage1/band_we, release 1.1): the leaves are measured again and
+  # only their slew is repaired until none is over the trigger.
+  foreach round {4 5 6 7} {
+    set changed [trim_clock $clock $::env(CLOCK_TRIM_SLEW_PS) 1e9 \
+      $::env(CLOCK_TRIM_STEP_PS) $::env(CLOCK_TRIM_CELL) $::env(REPORT_DIR)/4_cts_trim.rpt]
+    detailed_placement
+    estimate_parasitics -placement
+    if {$changed == 0} {
+      break
+    }
+  }
+  lassign [worst_sink_slew $clock] worst at
+  set handle [open $::env(REPORT_DIR)/4_cts_trim.rpt a]
+  puts $handle [format "worst sink slew of %s after the trim: %.1f ps at %s (trigger %s ps)" \
+    $clock $worst $at $::env(CLOCK_TRIM_SLEW_PS)]
+  close $handle
 }
 
 # The trim delays the top's early leaves, which moves its registers' mean
