@@ -304,7 +304,12 @@ detailed_placement
 foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
-global_route -end_incremental
+# The incremental route of the changed nets may leave an edge over its
+# capacity: on the profile band of 1576582 one M2 edge (total overflow 1 of
+# 448 nets rerouted) stopped the stage with GRT-0116. The detailed router
+# clears such an overflow; any violation that it leaves is the stage's
+# drc_count below, and sign-off's routing and DRC checks judge it.
+global_route -end_incremental -allow_congestion
 restore_guides $guides
 
 # Only the nets whose pins changed or moved lose their wires and get new
