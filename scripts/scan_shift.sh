@@ -22,7 +22,10 @@ case $level in
 esac
 band_netlist=build/band-$variant/6_final.v
 fault=
-timeout_seconds=600
+# The top's build takes about 2 minutes alone; in make signoff it runs
+# beside the top's sign-off and three other checks, and it passed 600 s
+# twice there (release runs of 8fc76bf and 1576582).
+timeout_seconds=1800
 
 while [ $# -gt 0 ]; do
   case $1 in
