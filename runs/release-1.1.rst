@@ -1,7 +1,18 @@
 release-1.1: make release of both revisions from a clean checkout
 ===================================================================
 
-Release 1.1 is commit 8fc76bf on main. A fresh clone of that commit, with
+Release 1.1 has not been made. Two release runs were started from fresh
+clones: of 8fc76bf on 24 December at 13:57 UTC (section First run: the
+base and the profile band signed off, the profile top failed its clock pin
+slew and did not finish), and of 1576582 at 20:40 (section Second run:
+stopped after the profile band's hold ECO failed). The levels of both
+revisions were then built at 4377f6d in one development checkout that
+reused the second run's stages (section Development runs of 4377f6d).
+
+First run: 8fc76bf
+------------------
+
+This run was of commit 8fc76bf. A fresh clone of that commit, with
 no folder beside it, an empty build folder and an empty home folder, ran
 ``make release THREADS=8`` (``scripts/release.sh``) on the 15-core machine
 from 13:56:56 UTC. The base finished at 18:46:19 (4 h 49 min, with
@@ -24,7 +35,7 @@ CI of the release commit: ``bash .ci/run`` in a fresh clone of 8fc76bf
 with an empty home folder passed 16 of 16 steps (13:57 to 14:12).
 
 Earlier attempts
-----------------
+~~~~~~~~~~~~~~~~
 
 Two earlier starts did not give a release, and their build folders are gone
 with the machine that ran them:
@@ -46,7 +57,7 @@ with the machine that ran them:
   the two; the machine was shut down before the rest of that tree finished.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +131,7 @@ R6, the top's registers against each band's port-register mean, from
     ok   u_band3  fast  pin  180.8 insertion  165.9 target  346.7 top mean  339.6 offset   -7.1
 
 Own checks, base (make signoff)
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every own check and fault case passed except ``scan-shift``:
 
@@ -147,7 +158,7 @@ Every own check and fault case passed except ``scan-shift``:
    stays FAIL; the rerun is not the release run's.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/band.toml --release -j 4 --out
 build/signoff-release/band-base``: SIGNOFF PASS, 28 checks. ``signoff run signoff/band_profile.toml
@@ -161,7 +172,7 @@ ran signoff 1.6d's drop analysis and read the same 1.391% VDD (9.74 mV at
 ``u_band3``, 83.16, 315.717 um), and 1.146% VSS.
 
 Metal-only cases
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make -k eco-cases THREADS=8`` was started in the release tree at 17:11
 beside the release, stopped at 17:48 to take load off the base's own
@@ -186,7 +197,7 @@ That run's logs were lost with its machine; its figures are those that
 were read from them at the time.
 
 Margins that moved with the spares
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clock pin slew at TT (limit 60 ps) read 44.3 ps in the band and 33.9 ps at
 the top in release 1.0, and reads 52.3 and 53.5 ps here (profile band
@@ -227,7 +238,7 @@ demb-base-20 read 46.4 ps and passed. Sign-off's clocks check applies
 The README's targets table now gives both.
 
 Profile top
------------
+~~~~~~~~~~~
 
 The profile's hand-off views were written by 19:26 (the top's hand-off SDC
 read back: setup +2.7 ps at SS, hold +11.0 ps at FF, shift hold +12.7 ps at
@@ -254,3 +265,99 @@ on one register, the margin that the section below found thin at the base
 (53.5 ps). It is a functional miss of 1.1 and not a 'tool:' row: the fix
 belongs in the tree step as described below, in both revisions. Its mutants,
 drc and idle-power had not finished.
+The cause and the tree step's change are in ``clock-trim-1.rst``.
+
+Second run: 1576582
+-------------------
+
+Commit 1576582 changes the clock tree step (``clock-trim-1.rst``). A fresh
+clone of it, with an empty build folder and an empty home folder and the
+same environment, ran ``make release THREADS=8`` from 20:40:26 UTC. Beside
+it ran CI's run of the same commit (``bash .ci/run`` in another fresh clone
+with an empty home folder: 16 of 16 steps passed, 20:41:54 to 20:58:09)
+and, after the profile had stopped, the stopped stage again on a copy
+(below).
+
+* The base band was final at 22:22 and its sign-off (band-base-19) reads
+  SIGNOFF PASS, 28 checks: setup +2.8 ps (SS, ``in_sof`` to
+  ``u_input.next_pair[7]``), hold +13.2 ps (FF), port skew 29.2 ps, clock
+  pin slew 47.3 ps at TT (``u_table.u_bank0_hi.wdata[35]``, 52.3 ps in the
+  first run), drop 0.354%, 42.78 mW, 0 DRC, mutants 30 of 30 and 20 of 20.
+  The flow's own final report (``6_final.rpt``) reads -16.3 ps at SS on
+  the same endpoint and a total of -71.1 ps over eight endpoints, where
+  sign-off reads +2.8 ps; the first run's read 0.0 ps in both. The cause of
+  the 19 ps between the two was not looked into, and sign-off's figure is
+  the one that counts.
+* The profile band's hold ECO stopped at 22:08 after 59 hold buffers::
+
+      [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+      Error: eco.tcl, 307 GRT-0116
+
+  The same stage was run again on a copy of that run's routed database,
+  with the incremental route allowed to end over capacity (23:07 to
+  23:10): it rerouted 375 nets (448 routed) and its final congestion
+  report (``GRT-0096``) reads a total overflow of 1, on one horizontal M2
+  edge; usage was 0.90% on M2 and under 0.6% above. 4377f6d lets the incremental route end with congestion and
+  leaves the overflow to the detailed router, whose violation count stays
+  in the stage's report and sign-off's routing and DRC checks.
+
+With the profile stopped, the release could not give 1.1, and a new run of
+both revisions from a fresh clone needs about five hours, more than was
+left of the working session. The run was stopped at 23:10, in the base top's
+hold ECO.
+
+Development runs of 4377f6d
+---------------------------
+
+A fresh clone of 4377f6d was given a copy of the second run's build folder
+and ran ``make release THREADS=8`` from 23:11:19 in the same environment.
+Stages are stamped by the content of their inputs, so each level was built
+again from its hold ECO on, the stage that 4377f6d changes. These are
+development runs: the build folder was not empty, and the checkout was
+brought to 8c64780 at 00:58 (a longer time-out in the scan shift check,
+read only by the own checks that had not yet run).
+
+* band-base-19: the hold ECO gave a database byte-identical to the second
+  run's (``cmp``), so the band's final database, views and sign-off are
+  those of the second run (above). The hold ECO added 323 cells and routed
+  647 changed nets in one round (911, 205, 194, then 0 violations).
+* demb-base-22: the hold ECO added 60 cells (10 hold buffers among them)
+  and routed 113 nets (410, 111, 110, 19, then 0 violations); its final
+  report reads setup +12.6 ps and hold +12.5 ps (FF). R6 from
+  ``6_final_clock.rpt``, offset at SS and FF: u_band0 -8.5 and -1.2 ps,
+  u_band1 +0.5 and +0.4 ps, u_band2 -0.6 and +3.5 ps, u_band3 -5.5 and
+  -6.3 ps. Sign-off: 27 checks pass, ir open on the 'tool:' row (1.391%
+  VDD, 1.146% VSS), and ``levels`` fails::
+
+      fail demb_band: no run of its own has judged this GDS; see 'signoff help levels'
+
+  The copied build folder made ``make`` stream the band's GDS again at
+  23:48 (its rule follows file dates), and the new file differs from the
+  one that band-base-19's sign-off judged in its header's time stamp
+  (byte 18), so the top's sign-off finds no band run for it. Figures of the
+  top's run: setup +12.6 ps (SS), hold +11.3 ps (FF), port skew 27.0 ps
+  (func, SS) and 45.9 ps (shift, SS), clock pin slew 26.4 ps at TT
+  (``u_stitch/out_data[276]``; 53.5 ps in the first run, limit 60 ps),
+  192.80 mW, 0 DRC, mutants 28 of 30 and 19 of 20.
+* Base own checks in ``make signoff``: every check and fault case passed
+  except ``scan-shift``, whose top build timed out at 600 s again beside
+  the top's sign-off; 8c64780 raises the time-out to 1800 s. Run again by
+  hand with 8c64780 (``scripts/scan_shift.sh band`` and ``demb``, 01:10 to
+  01:14): 6 of 6 band chains and 28 of 28 top chains pass. Flat timing:
+  func setup +0.2 ps (SS) and hold +12.6 ps (FF), shift hold +15.3 ps (FF).
+  Pin slew: worst band input ``u_band0/scan_en`` 225.9 ps (limit 320 ps).
+  Top drop 0.031% (VDD and VSS). check-levels, outline (band 51.2%),
+  band-power (44.00 mW given, 42.78 mW measured), xcheck and
+  handoff-sdc-fault pass.
+* A ``make scan-shift`` started by hand at 00:58 without ``THREADS=8`` found
+  the band's placement stamps out of date and began to place the band
+  again; it was stopped at 01:03, in the tree step, and the band's
+  placement databases, stamps, logs and reports were copied back from the
+  second run's folder (each file checked equal with ``cmp``) before any
+  later stage read them.
+* The profile band's hold ECO added 227 cells and routed 450 nets in three
+  rounds, from 23:11 to 01:27: the first two stopped on a pin without an
+  access point (``u_cmul0.re_re_e9[29]`` D, then
+  ``u_limiter.g_lane[0].scale_e6[0]`` SE) after 693 and 322 violations,
+  and the third went 698, 322, 298, 1, 0.
+

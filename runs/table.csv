@@ -138,3 +138,11 @@ demb-profile-4,demb,profile,cts,0.0,0.0,14.9,,,1257.8,5.5
 demb-profile-4,demb,profile,grt,0.0,0.0,8.6,0,,1276.2,5.6
 demb-profile-4,demb,profile,eco_extracted,-15.4,-105.0,-5.5,,0,1276.2,5.6
 demb-profile-4,demb,profile,final,0.0,0.0,11.0,0,0,1283.1,5.6
+band-base-19,band,base,cts,0.0,0.0,14.7,,,4295.7,50.8
+band-base-19,band,base,grt,0.0,0.0,15.0,0,,4306.7,50.9
+band-base-19,band,base,eco_extracted,0.0,0.0,10.3,,0,4306.7,50.9
+band-base-19,band,base,final,-16.3,-71.1,13.2,0,0,4329.5,51.2
+demb-base-22,demb,base,cts,0.0,0.0,15.0,,,1240.3,5.4
+demb-base-22,demb,base,grt,0.0,0.0,5.9,0,,1246.8,5.4
+demb-base-22,demb,base,eco_extracted,-2.1,-9.0,-2.1,,0,1246.8,5.4
+demb-base-22,demb,base,final,0.0,0.0,12.5,0,0,1251.0,5.5
