@@ -12,9 +12,10 @@ register tells them apart. The profile revision must keep the base's outline,
 pins and pin order, SRAM placement and power grid, so that either can be
 placed in the same footprint. Its sign-off configuration compares the first
 three with the base's routed database, and the project's frozen check
-(``make check-frozen``) the other two. The profile revision has not been
-taken through layout yet, so every figure here comes from the base revision,
-runs band-base-16 (the band) and demb-base-19 (the top). Tables marked
+(``make check-frozen``) the other two. Every figure here comes from the
+base revision, runs band-base-19 (the band) and demb-base-22 (the top), built
+at commit 4377f6d in one checkout; release 1.1 has not been made from them
+(the project overview, sections Releases and Open items). Tables marked
 generated are printed from those runs' databases, final reports, netlists and
 chain records by ``scripts/integration_tables.py``, which also replaces them
 here when newer runs are taken (option ``--update``).
@@ -75,7 +76,7 @@ Every signal pin is on the die edge. The band ports are on M4 on the west
 and east edges, beside the band they serve, and the register port, clocks,
 resets and scan ports are on M5 along the south edge.
 
-.. list-table:: Pins of demb by edge (generated, demb-base-19)
+.. list-table:: Pins of demb by edge (generated, demb-base-22)
    :header-rows: 1
    :widths: 30 12 10 10 38
 
@@ -246,7 +247,7 @@ buffered inside ``demb``. The timing models carry the insertion in their
 clock-to-output and setup arcs, so the chip's clock tree needs no latency
 setting for the macro.
 
-.. list-table:: Clock entry and insertion at the registers (generated, demb-base-19 and band-base-16)
+.. list-table:: Clock entry and insertion at the registers (generated, demb-base-22 and band-base-19)
    :header-rows: 1
    :widths: 10 18 22 20 20 10
 
@@ -257,22 +258,22 @@ setting for the macro.
      - FF mean, least to greatest (ps)
      - Registers
    * - ``clk_cfg``
-     - demb (demb-base-19)
+     - demb (demb-base-22)
      - M5 at 119.15, 0.12
-     - 157.7 (149.9 to 166.2)
-     - 88.4 (84.3 to 93.6)
+     - 153.9 (147.0 to 161.9)
+     - 86.5 (83.4 to 90.9)
      - 90
    * - ``clk_core``
-     - demb (demb-base-19)
+     - demb (demb-base-22)
      - M5 at 120.49, 0.12
-     - 554.3 (518.2 to 596.7)
-     - 345.7 (318.6 to 376.9)
+     - 529.3 (502.3 to 575.2)
+     - 339.5 (322.3 to 373.4)
      - 947
    * - ``clk_core``
-     - band (band-base-16)
+     - band (band-base-19)
      - M4 at 153.24, 38.36
-     - 292.1 (274.3 to 324.5)
-     - 176.6 (163.7 to 198.1)
+     - 279.6 (257.2 to 310.3)
+     - 168.5 (152.1 to 198.6)
      - 3057
 
 The band's row is measured from its own clock pin. The top's registers are
@@ -334,9 +335,9 @@ Each chain stays in one clock domain, so no chain needs a lockup latch. The
 kit's scan flop has only an inverting output, so a chain with an odd number of
 inversions delivers its data inverted, as the table shows. Shifting through
 every chain was simulated on the routed netlists, 6 of 6 band chains and 28
-of 28 top chains (runs band-base-16 and demb-base-19).
+of 28 top chains (runs band-base-19 and demb-base-22).
 
-.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-19 and band-base-16)
+.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-22 and band-base-19)
    :header-rows: 1
    :widths: 10 16 9 7 8 25 25
 
@@ -352,71 +353,71 @@ of 28 top chains (runs band-base-16 and demb-base-19).
      - ``clk_core``
      - 315
      - inverted
-     - ``u_regs/u_request_sync.meta$_DFF_P_``
-     - ``u_regs/cfg_req[3]$_SDFF_PN0_``
+     - ``u_rst/u_core_sync.meta$_DFF_P_``
+     - ``u_cfg_stage1/band_req$_SDFF_PN0_``
    * - 1
      - demb
      - ``clk_core``
      - 316
      - true
-     - ``u_regs/scratch[24]$_DFFE_PP_``
-     - ``u_stitch/out_data[127]$_SDFF_PN0_``
+     - ``u_cfg_stage1/band_wdata[15]$_DFF_P_``
+     - ``u_cfg_stage3/cfg_ack$_SDFF_PN0_``
    * - 2
      - demb
      - ``clk_core``
      - 316
      - true
-     - ``u_stitch/u_merge1.written[13]$_SDFF_PN0_``
-     - ``u_cfg_stage2/band_wdata[4]$_DFF_P_``
+     - ``u_stitch/u_merge1.written[12]$_SDFF_PN0_``
+     - ``u_stitch/out_data[287]$_SDFF_PN0_``
    * - 3
      - demb
      - ``clk_cfg``
      - 90
      - true
-     - ``u_regport/held_wdata[13]$_DFFE_PP_``
+     - ``u_regport/held_addr[1]$_DFFE_PP_``
      - ``u_regport/request$_SDFFE_PN0P_``
    * - 4, 10, 16, 22
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 0
      - ``clk_core``
      - 509
      - inverted
-     - ``data_e0[8]$_DFFE_PP_``
-     - ``data_e0[0]$_DFFE_PP_``
+     - ``data_e0[9]$_DFFE_PP_``
+     - ``data_e0[14]$_DFFE_PP_``
    * - 5, 11, 17, 23
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 1
      - ``clk_core``
      - 510
      - true
-     - ``u_limiter.g_lane[0].reciprocal_e4[10]$_SDFFCE_PP0P_``
-     - ``u_table.u_bank0_hi.wdata[35]$_DFFE_PP_``
+     - ``u_limiter.g_lane[1].product_a_e7[8]$_DFFE_PP_``
+     - ``u_limiter.g_lane[0].a_e6[3]$_DFFE_PP_``
    * - 6, 12, 18, 24
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 2
      - ``clk_core``
      - 509
      - inverted
-     - ``bin_pipe[0][342]$_DFFE_PP_``
-     - ``ceiling_e1[11]$_DFFE_PP_``
+     - ``bin_pipe[0][210]$_DFFE_PP_``
+     - ``bin_pipe[0][253]$_DFFE_PP_``
    * - 7, 13, 19, 25
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 3
      - ``clk_core``
      - 510
      - true
-     - ``u_cmul0.im_re_e9[29]$_DFFE_PP_``
-     - ``u_cmul0.im_im_e9[28]$_DFFE_PP_``
+     - ``u_cmul0.im_im_e9[58]$_DFFE_PP_``
+     - ``u_limiter.g_lane[1].a_e4[4]$_SDFFCE_PP0P_``
    * - 8, 14, 20, 26
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 4
      - ``clk_core``
      - 509
      - inverted
-     - ``u_limiter.g_lane[1].b_e5[8]$_DFFE_PP_``
-     - ``u_cmul1.imag_rows[19]$_DFFE_PP_``
+     - ``u_limiter.g_lane[1].m_e3[1]$_DFFE_PP_``
+     - ``u_table.u_bank0_hi.wdata[37]$_DFFE_PP_``
    * - 9, 15, 21, 27
      - ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3`` chain 5
      - ``clk_core``
      - 510
      - true
-     - ``u_table.u_bank0_hi.wdata[27]$_DFFE_PP_``
-     - ``u_table.loaded[122]$_SDFFE_PP0P_``
+     - ``u_table.u_bank0_hi.wdata[19]$_DFFE_PP_``
+     - ``u_table.loaded[51]$_SDFFE_PP0P_``
 
 The band chains' registers are named inside the band. The order of every
 register in a chain is in the chain record that the scan stage of the flow
@@ -429,7 +430,7 @@ Power
 of the die. The chip's grid must join every strap of both nets from above,
 on each net's pitch.
 
-.. list-table:: Supply pins of demb (generated, demb-base-19)
+.. list-table:: Supply pins of demb (generated, demb-base-22)
    :header-rows: 1
    :widths: 10 10 8 8 10 10 20 24
 
@@ -463,15 +464,15 @@ around the edge SRAMs, and vias from M7 to each band's M6 supply pins. The
 static drop may reach 2% of the 0.63 V supply, shared as 0.8% in a band and
 1.2% at the top. The sign-off analysis feeds every M7 strap directly, so the
 drop in the chip's own grid down to the M7 straps is not part of the 2%. The top draws
-192.3 mW at full load in the functional workload, with each band counted at
-44.0 mW (sign-off runs of demb-base-14 to demb-base-19).
+192.8 mW at full load in the functional workload, with each band counted at
+44.0 mW (sign-off of demb-base-22).
 
 Placed instances
 ----------------
 
 Standard cells are every placed cell other than fill and tap cells.
 
-.. list-table:: Placed instances, fill left out (generated, demb-base-19 and band-base-16)
+.. list-table:: Placed instances, fill left out (generated, demb-base-22 and band-base-19)
    :header-rows: 1
    :widths: 34 18 18 15 15
 
@@ -480,24 +481,25 @@ Standard cells are every placed cell other than fill and tap cells.
      - Tap cells
      - SRAMs
      - Bands
-   * - band (band-base-16)
-     - 31,377
+   * - band (band-base-19)
+     - 31,924
      - 2,044
      - 4
      - -
-   * - demb, own (demb-base-19)
-     - 7,998
+   * - demb, own (demb-base-22)
+     - 7,872
      - 6,611
      - 6
      - 4
    * - all, demb and 4 bands
-     - 133,506
+     - 135,568
      - 14,787
      - 22
      - 4
 
 The requirements estimate about 118,000 cells with 22 SRAMs. The base
-revision places 132,404 standard cells in all, 12% more, and its synthesized
+revision places 135,568 standard cells in all, spare cells included, 15%
+more, and its synthesized
 netlists hold 112,623 logic cells over both levels, buffers and ties aside
 (sign-off of demb-base-14; not counted again on the final runs). The profile revision adds about 1,760 cells to
 each band at synthesis (run band-profile-segments).
@@ -516,13 +518,14 @@ overview (Malachite-DEMB), section Open items, gives them all.
      - Figure
      - Effect on integration
    * - static drop at the top in the sign-off command's analysis
-     - 1.391% on VDD at ``u_band3`` (demb-base-19 and demb-profile-3), limit
-       1.2%
+     - 1.391% on VDD at ``u_band3`` (demb-base-22, as in demb-base-19 to -21
+       and demb-profile-3), limit 1.2%
      - the analysis attaches each band's current at one node per pin strap;
        the project's own analysis with the current spread over the via
        arrays reads 0.031% (``make top-drop``); the chip's own analysis
        should attach the bands as the layout joins them
-   * - hold margin at the top at FF
-     - +1.3 ps (base) and +2.9 ps (profile) in flat timing
-     - met, but with little margin for the chip's own clock skew at the
+   * - setup margin at SS across the hierarchy
+     - +0.2 ps (base) in flat timing of demb-base-22 with band-base-19; hold
+       at FF +12.6 ps
+     - met, but with almost no margin for the chip's own clock skew at the
        top's clock pin

@@ -14,8 +14,9 @@ position.
 
 ![routed band](doc/images/band_routed.png)
 
-The routed base band of release 1.1 (153.36 x 76.68 um, `flow/picture.py`
-on the release's database): the four 256x64 table SRAMs along the north
+The routed base band of the first release run of 1.1, 8fc76bf (153.36 x
+76.68 um, `flow/picture.py`
+on that run's database): the four 256x64 table SRAMs along the north
 edge, the logic below, the inputs on the west edge and the outputs, clock
 and configuration pins on the east edge. Flops are blue, buffers green,
 clock gates red, and the 36 spare clusters orange. The routed top, with its
@@ -27,18 +28,31 @@ nine spare clusters along the south and east edges, is in
 | Release | Commit | Record |
 |---|---|---|
 | 1.0 | 6d803d5 | `runs/release-1.0.rst` |
-| 1.1 (incomplete: the profile top did not finish) | 8fc76bf | `runs/release-1.1.rst` |
+| 1.1 (not made: the release runs of 8fc76bf and 1576582 did not finish both revisions) | - | `runs/release-1.1.rst` |
 
 ## Status
 
-Release 1.1 is commit 8fc76bf: both revisions with spare cells at both
-levels, a hold ECO that routes only the nets it changes (in rounds, each in
-a fresh router session), and the metal-only ECO stage. One `make release
-THREADS=8` of it from a clean checkout (`runs/release-1.1.rst`) built and
-signed off the base revision and the profile band; the profile top had not
-finished when the working session that ran it ended, so release 1.1 is
-incomplete, and the profile top's last sign-off is release 1.0's (without
-spares). The table below and the targets table are that run's.
+Release 1.1 has not been made. It holds both revisions with spare cells at
+both levels, a hold ECO that routes only the nets it changes (in rounds,
+each in a fresh router session), and the metal-only ECO stage. Two `make
+release THREADS=8` runs from clean checkouts stopped short of it
+(`runs/release-1.1.rst`): the run of 8fc76bf signed off the base and the
+profile band, but its profile top failed sign-off's clock pin slew (66.4 ps
+at `u_cfg_stage1/band_we`, limit 60 ps) and did not finish; 1576582 fixes
+the clock tree step that caused it (`runs/clock-trim-1.rst`), and its run
+stopped in the profile band's hold ECO on a global route overflow of one
+edge, which 4377f6d lets the detailed router clear. The levels were then
+built at 4377f6d in one development checkout from the second run's stages.
+Current state, development runs of 4377f6d:
+
+| Level and revision | Run | Sign-off verdict | Commit |
+|---|---|---|---|
+| band, base | band-base-19 | **SIGNOFF PASS**, 28 checks (the database of the second release run; its hold ECO at 4377f6d gave the same bytes) | 1576582, 4377f6d |
+| band, profile | band-profile-5 | not finished when this was written (Open items) | 4377f6d |
+| top, base | demb-base-22 | **SIGNOFF FAIL**, 27 checks pass; ir open on the 'tool:' row; `levels` fails because the development checkout streamed the band's GDS again after band-base-19's sign-off had judged it (the files differ in the header's time stamp; Open items). Clock pin slew 26.4 ps | 4377f6d |
+| top, profile | demb-profile-5 | not finished when this was written (Open items) | 4377f6d |
+
+The first release run of 8fc76bf, whose figures fill the targets table:
 
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
@@ -60,6 +74,9 @@ on the configuration bus, since the north band's return missed setup by
 21.4 ps on demb-base-14).
 
 ## Targets and results
+
+Figures of the first release run of 1.1 (8fc76bf); the development runs of
+4377f6d follow in the second table.
 
 | Target | Limit | base | profile | Run |
 |---|---|---|---|---|
@@ -86,6 +103,20 @@ on the configuration bus, since the north band's return missed setup by
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
 | replay proof, `demb_regs` alone under the register port's handshake | passes | passes by k-induction at depth 8, and the miter with the `demb_regs.sv:105` mutant passes; without the hold rule it fails | | `make proof`, `formal/run_replay.sh` |
 
+Development runs of 4377f6d (`runs/release-1.1.rst`, section Development
+runs of 4377f6d), the base revision:
+
+| Target | Limit | band-base-19 | demb-base-22 |
+|---|---|---|---|
+| setup and hold, sign-off, SS and FF | 0 ps | +2.8 ps (`in_sof` to `u_input.next_pair[7]`), +13.2 ps | +12.6 ps, +11.3 ps |
+| port skew at SS | 44.45 ps (top: in func; 0.5 ns in shift) | 29.2 ps | 27.0 ps (func), 45.9 ps (shift) |
+| clock pin slew at TT | at most 60 ps | 47.3 ps | 26.4 ps |
+| static drop | band 0.8%, top 1.2% | 0.354% | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` |
+| full-load power | | 42.78 mW | 192.80 mW |
+| R6, worst offset at SS and FF | within 20 ps | | band 0 -8.5 and -1.2 ps, band 1 +0.5 and +0.4 ps, band 2 -0.6 and +3.5 ps, band 3 -5.5 and -6.3 ps |
+| flat timing, func and shift | 0 ps | func setup +0.2 ps (SS), hold +12.6 ps (FF); shift hold +15.3 ps (FF) (`make flat-timing`) | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 |
+
 The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
 figures, and `runs/*.rst` the runs that decided something (the band's clock
@@ -97,9 +128,11 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
-| clock pin slew at TT, both levels | band 52.3 ps, top 53.5 ps (1.0: 44.3 and 33.9 ps); profile top 66.4 ps, FAIL; limit 60 ps | the profile top of release 1.1 crosses the limit at `u_cfg_stage1/band_we`. At the base no ECO step raised them: across the hold ECO the worst clock pin slew moved by -0.12 ps (band) and 0.00 ps (top). Band: `u_table.u_bank0_hi.wdata[35]` hangs on a tree leaf (BUFx12 at (54.6, 36.2) um) whose sinks lie at x = 82 to 104 um; the clock trim step estimates 54.0 ps at placement, under its 55 ps trigger, so it leaves the leaf. Top: `u_regs/cfg_req[0]` sits behind the far half of a leaf that the trim step split in its last round (a BUFx8 placed 69 um from the driver it splits), and the split is not measured again. The fix belongs in the tree step (a further trim round after the last split, or a trigger below 55 ps), which changes every clock arrival and the R6 balance, so it is not in 1.1; `runs/release-1.1.rst` |
-| profile top of release 1.1, and the profile's own checks | not finished | the release run began at 13:57 in a working session that could not hold all of it: the base and the profile band were signed off, and the profile top was routed by 19:10 and the profile's own checks xcheck, check-levels, outline, band-power, top-drop, flat-timing, scan-shift, pin-slew and check-frozen passed by 19:50, but the profile top's sign-off and idle-power had not finished when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
-| own check `scan-shift` in release 1.1 | FAIL (base top) | the top's Verilator build hit the check's 600 s time-out while runs started by hand beside the release loaded the machine (load average 24 to 29 on 15 cores); run again in the same tree afterwards, 28 of 28 chains pass. The release's verdict stays FAIL (`runs/release-1.1.rst`) |
+| clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change has not been signed off yet (next row). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
+| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band's hold ECO passed (227 cells, three route rounds) and its sign-off and the profile top were still running when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
+| own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
+| the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
+| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. The 19 ps between the two reports was not looked into. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
 | metal-only cases on release 1.1's databases | not finished | `make eco-cases` was started in the release tree beside the profile's layout; `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run there. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
