@@ -360,4 +360,21 @@ read only by the own checks that had not yet run).
   access point (``u_cmul0.re_re_e9[29]`` D, then
   ``u_limiter.g_lane[0].scale_e6[0]`` SE) after 693 and 322 violations,
   and the third went 698, 322, 298, 1, 0.
+* band-profile-5: SIGNOFF PASS, 29 checks, its frozen table (ports, pins,
+  pin order, outline) against band-base-19's database: setup +34.1 ps (SS),
+  hold +13.6 ps (FF), port skew 17.1 ps, clock pin slew 49.9 ps at TT
+  (``u_table.u_bank0_hi.wdata[10]``; 52.1 ps in the first run), drop
+  0.325%, 42.90 mW, 0 DRC, mutants 30 of 30 and 20 of 20; routed
+  utilization 54.8%, insertion at SS 266.9 to 315.2 ps.
+* Idle power of the base (``make idle-power``): band 2.8% of full load, top
+  with its four bands 4.1% (3.702 mW against 89.740 mW; the top's own cells
+  26.6%, 99.94% of pins annotated, the clock network 61.2% of idle).
+* ``make -k eco-cases THREADS=8`` ran on the base levels at a lower priority
+  from 00:37, beside the profile's layout and the base's sign-off; it was
+  stopped at 02:11 to leave the machine to the profile top, with
+  ``band_gate`` in the first pass of its route (122 violations at 80%) and
+  the other three cases not started. No case has a verdict on these
+  databases.
+* CI of 7c6a74d (``bash .ci/run`` in a fresh clone with an empty home
+  folder, beside the runs above): 16 of 16 steps passed, 01:56 to 02:19.
 

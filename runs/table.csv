@@ -146,3 +146,7 @@ demb-base-22,demb,base,cts,0.0,0.0,15.0,,,1240.3,5.4
 demb-base-22,demb,base,grt,0.0,0.0,5.9,0,,1246.8,5.4
 demb-base-22,demb,base,eco_extracted,-2.1,-9.0,-2.1,,0,1246.8,5.4
 demb-base-22,demb,base,final,0.0,0.0,12.5,0,0,1251.0,5.5
+band-profile-5,band,profile,cts,0.0,0.0,13.0,,,4598.7,54.4
+band-profile-5,band,profile,grt,0.0,0.0,11.4,0,,4619.2,54.6
+band-profile-5,band,profile,eco_extracted,0.0,0.0,6.0,,0,4619.2,54.6
+band-profile-5,band,profile,final,0.0,0.0,13.6,0,0,4635.2,54.8
