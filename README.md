@@ -48,7 +48,7 @@ Current state, development runs of 4377f6d:
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
 | band, base | band-base-19 | **SIGNOFF PASS**, 28 checks (the database of the second release run; its hold ECO at 4377f6d gave the same bytes) | 1576582, 4377f6d |
-| band, profile | band-profile-5 | not finished when this was written (Open items) | 4377f6d |
+| band, profile | band-profile-5 | **SIGNOFF PASS**, 29 checks, `[frozen]` against band-base-19: setup +34.1 ps, hold +13.6 ps, clock pin slew 49.9 ps, drop 0.325%, 42.90 mW | 4377f6d |
 | top, base | demb-base-22 | **SIGNOFF FAIL**, 27 checks pass; ir open on the 'tool:' row; `levels` fails because the development checkout streamed the band's GDS again after band-base-19's sign-off had judged it (the files differ in the header's time stamp; Open items). Clock pin slew 26.4 ps | 4377f6d |
 | top, profile | demb-profile-5 | not finished when this was written (Open items) | 4377f6d |
 
@@ -129,12 +129,12 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
 | clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change has not been signed off yet (next row). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
-| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band's hold ECO passed (227 cells, three route rounds) and its sign-off and the profile top were still running when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
+| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5) and the profile top was still in its layout when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
 | the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
 | the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. The 19 ps between the two reports was not looked into. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| metal-only cases on release 1.1's databases | not finished | `make eco-cases` was started in the release tree beside the profile's layout; `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run there. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases |
+| metal-only cases on release 1.1's databases | not finished | on the release run of 8fc76bf, `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run; on the base levels of the development runs of 4377f6d, `make eco-cases` ran at a lower priority beside the profile's layout and was stopped again in `band_gate`'s first route pass. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases of 88eaa7b |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
 
 ## Own checks
