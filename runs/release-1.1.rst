@@ -377,4 +377,12 @@ read only by the own checks that had not yet run).
   databases.
 * CI of 7c6a74d (``bash .ci/run`` in a fresh clone with an empty home
   folder, beside the runs above): 16 of 16 steps passed, 01:56 to 02:19.
+* The base band's sign-off was run again by hand in the development
+  checkout on the GDS streamed there (``signoff run signoff/band.toml -j 4``,
+  01:40 to 02:26): SIGNOFF PASS, 28 checks, with the same figures as
+  band-base-19's. Then ``signoff run signoff/demb.toml --only levels --out
+  build/signoff-levels/demb-base`` passed ``levels`` (1 of 1 items) for the
+  base top. That is a partial run and no sign-off: demb-base-22's own
+  verdict stays SIGNOFF FAIL, and with ``levels`` passing it would read
+  OPEN on the 'tool:' row alone.
 

@@ -131,7 +131,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change has not been signed off yet (next row). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
 | release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5) and the profile top was still in its layout when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
-| the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
+| the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. After the band's sign-off was run again on the new GDS (SIGNOFF PASS, 28 checks, the same figures), `signoff run --only levels` passed for the top; the full run's verdict stays FAIL. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
 | the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. The 19 ps between the two reports was not looked into. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
 | metal-only cases on release 1.1's databases | not finished | on the release run of 8fc76bf, `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run; on the base levels of the development runs of 4377f6d, `make eco-cases` ran at a lower priority beside the profile's layout and was stopped again in `band_gate`'s first route pass. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases of 88eaa7b |
