@@ -385,4 +385,15 @@ read only by the own checks that had not yet run).
   base top. That is a partial run and no sign-off: demb-base-22's own
   verdict stays SIGNOFF FAIL, and with ``levels`` passing it would read
   OPEN on the 'tool:' row alone.
+* demb-profile-5 (layout 01:33 to 02:35): the hold ECO added 113 cells and
+  routed 216 nets in one round (316, 165, 161, 3, then 0 violations); the
+  final report reads setup +4.7 ps and hold +12.9 ps (FF). R6 offsets from
+  ``6_final_clock.rpt`` at SS and FF: u_band0 +0.8 and +3.7 ps, u_band1
+  +5.8 and +2.0 ps, u_band2 +5.7 and +5.8 ps, u_band3 +3.7 and -1.5 ps.
+  On the routed, extracted database (OpenROAD, SS) the clock pin of
+  ``u_cfg_stage1/band_we`` now reads 15.2 ps behind a BUFx8 of its own at
+  (158.76, 98.82) um, against 73.5 ps in the first run. The long wire now
+  runs from the leaf driver to that buffer's input, which reads 71.4 ps at
+  SS: sign-off's clock check does not count a buffer's input, and the
+  kit's 320 ps limit is far off, but the slew is there.
 

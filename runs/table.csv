@@ -150,3 +150,7 @@ band-profile-5,band,profile,cts,0.0,0.0,13.0,,,4598.7,54.4
 band-profile-5,band,profile,grt,0.0,0.0,11.4,0,,4619.2,54.6
 band-profile-5,band,profile,eco_extracted,0.0,0.0,6.0,,0,4619.2,54.6
 band-profile-5,band,profile,final,0.0,0.0,13.6,0,0,4635.2,54.8
+demb-profile-5,demb,profile,cts,0.0,0.0,14.7,,,1257.3,5.5
+demb-profile-5,demb,profile,grt,0.0,0.0,10.6,0,,1275.1,5.6
+demb-profile-5,demb,profile,eco_extracted,-7.2,-10.3,-2.3,,0,1275.1,5.6
+demb-profile-5,demb,profile,final,0.0,0.0,12.9,0,0,1283.0,5.6
