@@ -396,4 +396,13 @@ read only by the own checks that had not yet run).
   runs from the leaf driver to that buffer's input, which reads 71.4 ps at
   SS: sign-off's clock check does not count a buffer's input, and the
   kit's 320 ps limit is far off, but the slew is there.
+* The profile's sign-off phase began at 02:55 (hand-off views first), with
+  8c64780's scan shift check. Own checks passed, each with its fault case
+  where it has one: xcheck, check-levels, outline, band-power, top-drop
+  (0.031% on VDD and VSS), flat-timing (func setup +3.1 ps at SS, hold
+  +8.1 ps at FF; shift hold +14.4 ps at FF), scan-shift (6 of 6 band
+  chains, 28 of 28 top chains), pin-slew (worst band input
+  ``u_band1/scan_en`` 212.0 ps), handoff-sdc-fault and check-frozen (band:
+  4 of 4 SRAMs, 576 of 576 spare cells, both grids alike with the base's;
+  top: 10 of 10 macros and 144 of 144 spare cells alike).
 
