@@ -405,4 +405,14 @@ read only by the own checks that had not yet run).
   ``u_band1/scan_en`` 212.0 ps), handoff-sdc-fault and check-frozen (band:
   4 of 4 SRAMs, 576 of 576 spare cells, both grids alike with the base's;
   top: 10 of 10 macros and 144 of 144 spare cells alike).
+* The profile top's sign-off (``signoff run signoff/demb_profile.toml -j
+  8``, from 02:56) had not ended when this record was last written (03:42):
+  25 checks had passed, among them clocks (16 of 16 items, so no clock pin
+  over 60 ps at TT; its figures are written only at the end of the run),
+  frozen, equiv, slack, electrical, routing, gatesim, power, lvs and
+  mutants; ir was open on the 'tool:' row as at the base; drc, levels,
+  goals and record had not reported, and the profile's idle-power check
+  had not ended. The base top's run needed about 40 minutes more after its
+  mutants, more than was left of the working session, so demb-profile-5
+  has no verdict.
 

@@ -50,7 +50,7 @@ Current state, development runs of 4377f6d:
 | band, base | band-base-19 | **SIGNOFF PASS**, 28 checks (the database of the second release run; its hold ECO at 4377f6d gave the same bytes) | 1576582, 4377f6d |
 | band, profile | band-profile-5 | **SIGNOFF PASS**, 29 checks, `[frozen]` against band-base-19: setup +34.1 ps, hold +13.6 ps, clock pin slew 49.9 ps, drop 0.325%, 42.90 mW | 4377f6d |
 | top, base | demb-base-22 | **SIGNOFF FAIL**, 27 checks pass; ir open on the 'tool:' row; `levels` fails because the development checkout streamed the band's GDS again after band-base-19's sign-off had judged it (the files differ in the header's time stamp; Open items). Clock pin slew 26.4 ps | 4377f6d |
-| top, profile | demb-profile-5 | not finished when this was written (Open items) | 4377f6d |
+| top, profile | demb-profile-5 | no verdict: the run had not ended at the session's end; 25 checks had passed, `clocks` (16 of 16, the clock pin slew under 60 ps) and `frozen` among them, ir open on the 'tool:' row, drc, levels, goals and record not yet reported. Layout: setup +4.7 ps, hold +12.9 ps (FF), R6 within 5.8 ps | 4377f6d |
 
 The first release run of 8fc76bf, whose figures fill the targets table:
 
@@ -128,8 +128,8 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
-| clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change has not been signed off yet (next row). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
-| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5) and the profile top was still in its layout when this table was written; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
+| clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change passed sign-off's clocks check (16 of 16 items) in a run that did not end (next row); on its routed database `u_cfg_stage1/band_we` reads 15.2 ps at SS, and the long wire now ends at its buffer's input (71.4 ps at SS, not a clock pin). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
+| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5), the profile's own checks passed but idle-power (not finished), and the profile top's sign-off had passed 25 checks, clocks among them, but not ended when the session ended; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
 | the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. After the band's sign-off was run again on the new GDS (SIGNOFF PASS, 28 checks, the same figures), `signoff run --only levels` passed for the top; the full run's verdict stays FAIL. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
 | the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. The 19 ps between the two reports was not looked into. Flat timing of the base revision passes func setup by +0.2 ps at SS |
