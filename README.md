@@ -121,7 +121,7 @@ The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
 figures, and `runs/*.rst` the runs that decided something (the band's clock
 plan in band-base-14 and band-base-15, the top's stage and ECO in
-demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, and the releases in release-1.0 and release-1.1).
+demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, the band's input budgets in the flow's report against sign-off in input-budget-1, and the releases in release-1.0 and release-1.1).
 
 ## Open items
 
@@ -132,7 +132,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5), the profile's own checks passed but idle-power (not finished), and the profile top's sign-off had passed 25 checks, clocks among them, but not ended when the session ended; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
 | own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
 | the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. After the band's sign-off was run again on the new GDS (SIGNOFF PASS, 28 checks, the same figures), `signoff run --only levels` passed for the top; the full run's verdict stays FAIL. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
-| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. The 19 ps between the two reports was not looked into. Flat timing of the base revision passes func setup by +0.2 ps at SS |
+| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
 | metal-only cases on release 1.1's databases | not finished | on the release run of 8fc76bf, `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run; on the base levels of the development runs of 4377f6d, `make eco-cases` ran at a lower priority beside the profile's layout and was stopped again in `band_gate`'s first route pass. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases of 88eaa7b |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
