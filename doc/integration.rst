@@ -13,9 +13,8 @@ pins and pin order, SRAM placement and power grid, so that either can be
 placed in the same footprint. Its sign-off configuration compares the first
 three with the base's routed database, and the project's frozen check
 (``make check-frozen``) the other two. Every figure here comes from the
-base revision, runs band-base-19 (the band) and demb-base-22 (the top), built
-at commit 4377f6d in one checkout; release 1.1 has not been made from them
-(the project overview, sections Releases and Open items). Tables marked
+base revision, runs band-base-20 (the band) and demb-base-23 (the top) of
+the release run of 2c8de18 (the project overview, section Releases). Tables marked
 generated are printed from those runs' databases, final reports, netlists and
 chain records by ``scripts/integration_tables.py``, which also replaces them
 here when newer runs are taken (option ``--update``).
@@ -76,7 +75,7 @@ Every signal pin is on the die edge. The band ports are on M4 on the west
 and east edges, beside the band they serve, and the register port, clocks,
 resets and scan ports are on M5 along the south edge.
 
-.. list-table:: Pins of demb by edge (generated, demb-base-22)
+.. list-table:: Pins of demb by edge (generated, demb-base-23)
    :header-rows: 1
    :widths: 30 12 10 10 38
 
@@ -247,7 +246,7 @@ buffered inside ``demb``. The timing models carry the insertion in their
 clock-to-output and setup arcs, so the chip's clock tree needs no latency
 setting for the macro.
 
-.. list-table:: Clock entry and insertion at the registers (generated, demb-base-22 and band-base-19)
+.. list-table:: Clock entry and insertion at the registers (generated, demb-base-23 and band-base-20)
    :header-rows: 1
    :widths: 10 18 22 20 20 10
 
@@ -258,19 +257,19 @@ setting for the macro.
      - FF mean, least to greatest (ps)
      - Registers
    * - ``clk_cfg``
-     - demb (demb-base-22)
+     - demb (demb-base-23)
      - M5 at 119.15, 0.12
      - 153.9 (147.0 to 161.9)
      - 86.5 (83.4 to 90.9)
      - 90
    * - ``clk_core``
-     - demb (demb-base-22)
+     - demb (demb-base-23)
      - M5 at 120.49, 0.12
      - 529.3 (502.3 to 575.2)
      - 339.5 (322.3 to 373.4)
      - 947
    * - ``clk_core``
-     - band (band-base-19)
+     - band (band-base-20)
      - M4 at 153.24, 38.36
      - 279.6 (257.2 to 310.3)
      - 168.5 (152.1 to 198.6)
@@ -335,9 +334,9 @@ Each chain stays in one clock domain, so no chain needs a lockup latch. The
 kit's scan flop has only an inverting output, so a chain with an odd number of
 inversions delivers its data inverted, as the table shows. Shifting through
 every chain was simulated on the routed netlists, 6 of 6 band chains and 28
-of 28 top chains (runs band-base-19 and demb-base-22).
+of 28 top chains (runs band-base-20 and demb-base-23).
 
-.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-22 and band-base-19)
+.. list-table:: Scan chains, from ``scan_in[n]`` to ``scan_out[n]`` (generated, demb-base-23 and band-base-20)
    :header-rows: 1
    :widths: 10 16 9 7 8 25 25
 
@@ -430,7 +429,7 @@ Power
 of the die. The chip's grid must join every strap of both nets from above,
 on each net's pitch.
 
-.. list-table:: Supply pins of demb (generated, demb-base-22)
+.. list-table:: Supply pins of demb (generated, demb-base-23)
    :header-rows: 1
    :widths: 10 10 8 8 10 10 20 24
 
@@ -465,14 +464,14 @@ static drop may reach 2% of the 0.63 V supply, shared as 0.8% in a band and
 1.2% at the top. The sign-off analysis feeds every M7 strap directly, so the
 drop in the chip's own grid down to the M7 straps is not part of the 2%. The top draws
 192.8 mW at full load in the functional workload, with each band counted at
-44.0 mW (sign-off of demb-base-22).
+44.0 mW (sign-off of demb-base-23).
 
 Placed instances
 ----------------
 
 Standard cells are every placed cell other than fill and tap cells.
 
-.. list-table:: Placed instances, fill left out (generated, demb-base-22 and band-base-19)
+.. list-table:: Placed instances, fill left out (generated, demb-base-23 and band-base-20)
    :header-rows: 1
    :widths: 34 18 18 15 15
 
@@ -481,12 +480,12 @@ Standard cells are every placed cell other than fill and tap cells.
      - Tap cells
      - SRAMs
      - Bands
-   * - band (band-base-19)
+   * - band (band-base-20)
      - 31,924
      - 2,044
      - 4
      - -
-   * - demb, own (demb-base-22)
+   * - demb, own (demb-base-23)
      - 7,872
      - 6,611
      - 6
@@ -518,14 +517,14 @@ overview (Malachite-DEMB), section Open items, gives them all.
      - Figure
      - Effect on integration
    * - static drop at the top in the sign-off command's analysis
-     - 1.391% on VDD at ``u_band3`` (demb-base-22, as in demb-base-19 to -21
+     - 1.391% on VDD at ``u_band3`` (demb-base-23, as in demb-base-19 to -22
        and demb-profile-3), limit 1.2%
      - the analysis attaches each band's current at one node per pin strap;
        the project's own analysis with the current spread over the via
        arrays reads 0.031% (``make top-drop``); the chip's own analysis
        should attach the bands as the layout joins them
    * - setup margin at SS across the hierarchy
-     - +0.2 ps (base) in flat timing of demb-base-22 with band-base-19; hold
+     - +0.2 ps (base) in flat timing of demb-base-23 with band-base-20; hold
        at FF +12.6 ps
      - met, but with almost no margin for the chip's own clock skew at the
        top's clock pin

@@ -286,8 +286,10 @@ and, after the profile had stopped, the stopped stage again on a copy
   The flow's own final report (``6_final.rpt``) reads -16.3 ps at SS on
   the same endpoint and a total of -71.1 ps over eight endpoints, where
   sign-off reads +2.8 ps; the first run's read 0.0 ps in both. The cause of
-  the 19 ps between the two was not looked into, and sign-off's figure is
-  the one that counts.
+  the 19 ps between the two was found later (``input-budget-1.rst``: the
+  flow's session holds both corners, and the one reference pin of the port
+  budgets suits the fast corner); sign-off's figure is the one that
+  counts.
 * The profile band's hold ECO stopped at 22:08 after 59 hold buffers::
 
       [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.

@@ -154,3 +154,19 @@ demb-profile-5,demb,profile,cts,0.0,0.0,14.7,,,1257.3,5.5
 demb-profile-5,demb,profile,grt,0.0,0.0,10.6,0,,1275.1,5.6
 demb-profile-5,demb,profile,eco_extracted,-7.2,-10.3,-2.3,,0,1275.1,5.6
 demb-profile-5,demb,profile,final,0.0,0.0,12.9,0,0,1283.0,5.6
+band-base-20,band,base,cts,0.0,0.0,14.7,,,4295.7,50.8
+band-base-20,band,base,grt,0.0,0.0,15.0,0,,4306.7,50.9
+band-base-20,band,base,eco_extracted,0.0,0.0,10.3,,0,4306.7,50.9
+band-base-20,band,base,final,-16.3,-71.1,13.2,0,0,4329.5,51.2
+demb-base-23,demb,base,cts,0.0,0.0,15.0,,,1240.3,5.4
+demb-base-23,demb,base,grt,0.0,0.0,5.9,0,,1246.8,5.4
+demb-base-23,demb,base,eco_extracted,-2.1,-9.0,-2.1,,0,1246.8,5.4
+demb-base-23,demb,base,final,0.0,0.0,12.5,0,0,1251.0,5.5
+band-profile-6,band,profile,cts,0.0,0.0,13.0,,,4598.7,54.4
+band-profile-6,band,profile,grt,0.0,0.0,11.4,0,,4619.2,54.6
+band-profile-6,band,profile,eco_extracted,0.0,0.0,6.0,,0,4619.2,54.6
+band-profile-6,band,profile,final,0.0,0.0,13.6,0,0,4635.2,54.8
+demb-profile-6,demb,profile,cts,0.0,0.0,14.7,,,1257.3,5.5
+demb-profile-6,demb,profile,grt,0.0,0.0,10.6,0,,1275.1,5.6
+demb-profile-6,demb,profile,eco_extracted,-7.2,-10.3,-2.3,,0,1275.1,5.6
+demb-profile-6,demb,profile,final,0.0,0.0,12.9,0,0,1283.0,5.6

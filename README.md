@@ -14,13 +14,13 @@ position.
 
 ![routed band](doc/images/band_routed.png)
 
-The routed base band of the first release run of 1.1, 8fc76bf (153.36 x
+The routed base band of release 1.1, 2c8de18 (band-base-20, 153.36 x
 76.68 um, `flow/picture.py`
-on that run's database): the four 256x64 table SRAMs along the north
+on the release run's database): the four 256x64 table SRAMs along the north
 edge, the logic below, the inputs on the west edge and the outputs, clock
 and configuration pins on the east edge. Flops are blue, buffers green,
 clock gates red, and the 36 spare clusters orange. The routed top, with its
-nine spare clusters along the south and east edges, is in
+nine spare clusters along the south and east edges (demb-base-23), is in
 `doc/images/demb_routed.png`.
 
 ## Releases
