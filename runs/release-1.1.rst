@@ -8,6 +8,8 @@ slew and did not finish), and of 1576582 at 20:40 (section Second run:
 stopped after the profile band's hold ECO failed). The levels of both
 revisions were then built at 4377f6d in one development checkout that
 reused the second run's stages (section Development runs of 4377f6d).
+A third run, of 2c8de18 from a fresh clone on 25 December at 03:58 UTC,
+repeated those stages byte for byte (section Third run: 2c8de18).
 
 First run: 8fc76bf
 ------------------
@@ -418,3 +420,79 @@ read only by the own checks that had not yet run).
   mutants, more than was left of the working session, so demb-profile-5
   has no verdict.
 
+
+Third run: 2c8de18 (release 1.1)
+--------------------------------
+
+A fresh clone of 2c8de18 (which holds every code change of the development
+runs: 4377f6d's hold ECO and 8c64780's scan shift time-out), with no folder
+beside it, an empty build folder and an empty home folder, ran ``make
+release THREADS=8`` from 03:58:01 UTC on 25 December, in the same
+environment as the runs above (``HOME``, ``PATH``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TMPDIR`` only). It was started first in its working
+session. No file that the release reads or writes was changed by hand.
+Beside it ran CI's run of the same commit in another clone (below) during
+its first 17 minutes, three one-thread OpenROAD sessions on the development
+checkout's band database (``input-budget-1.rst``), and, once each level had
+signed off, the runs named below, each writing a folder of its own.
+
+CI of the release commit: ``bash .ci/run`` in a fresh clone of 2c8de18
+with an empty home folder passed 16 of 16 steps (03:58 to 04:15, 16 min
+30 s).
+
+Every stage of both revisions repeated the development runs of 4377f6d
+byte for byte at eight threads: ``cmp`` of the routed and final databases
+of band-base, demb-base and band-profile against the development
+checkout's gives no difference. The figures below are therefore those of
+band-base-19, demb-base-22 and band-profile-5, now from a clean checkout.
+
+Base revision
+~~~~~~~~~~~~~
+
+* band-base-20: routed at 05:02, final at 05:38, sign-off ended at 06:08.
+  **SIGNOFF PASS**, 28 checks: setup +2.8 ps (SS, ``in_sof`` to
+  ``u_input.next_pair[7]``), hold +13.2 ps (FF), port skew 29.2 ps, clock
+  pin slew 47.3 ps at TT, drop 0.354%, 42.78 mW, 0 DRC, mutants 30 of 30
+  and 20 of 20, routed utilization 51.2%.
+* demb-base-23: routed at 06:15, final at 06:39, sign-off ended at 07:52.
+  **SIGNOFF OPEN**, 28 checks pass, ``levels`` among them (``demb_band``:
+  band-base-20's run says PASS); only ``ir`` is open, on the 'tool:' row
+  (1.391% VDD, 9.74 mV at ``u_band3`` (83.16, 315.717) um). Setup +12.6 ps
+  (SS, ``u_band2/out_sof`` to ``u_stitch/out_data[181]``), hold +11.3 ps
+  (FF, ``reg_addr[4]`` to ``u_regport/held_addr[4]``), port skew
+  27.0 ps in func at SS (limit 44.45 ps) and 45.9 ps in shift (limit
+  0.5 ns), clock pin slew 26.4 ps at TT (``u_stitch/out_data[276]``, 0 of
+  1,037 pins over 60 ps), 192.80 mW, 0 DRC, mutants 28 of 30 and 19 of 20.
+  R6 from ``6_final_clock.rpt``, offset at SS and FF: u_band0 -8.5 and
+  -1.2 ps, u_band1 +0.5 and +0.4 ps, u_band2 -0.6 and +3.5 ps, u_band3
+  -5.5 and -6.3 ps.
+* Own checks of the base in ``make signoff``, each with its fault case where
+  it has one, all passed (ended 08:05): xcheck, check-levels, outline (band
+  routed utilization 51.2%), band-power (44.00 mW given, 42.78 mW
+  measured), top-drop (0.031% on VDD and VSS), handoff-sdc-fault, pin-slew
+  (worst band input ``u_band0/scan_en`` 225.9 ps, limit 320 ps), flat
+  timing (func setup +0.2 ps at SS, hold +12.6 ps at FF; shift hold
+  +15.3 ps at FF), scan-shift (6 of 6 band chains, 28 of 28 top chains,
+  within the 1800 s time-out) and idle-power (band 2.8% of full load, top
+  with its four bands 4.1%).
+* ``signoff run signoff/band.toml --release -j 4`` on band-base-20's files
+  (08:08 to 08:42, beside the profile): **SIGNOFF PASS**, 28 checks, the
+  release bars included.
+* The base's part ended at 08:35:23 (4 h 37 min, ``build/release/summary.txt``:
+  "base finished (clean)").
+
+Profile revision
+~~~~~~~~~~~~~~~~
+
+* The profile band's hold ECO took the same three rounds as in the
+  development runs (the first two stopped on a pin without an access point,
+  ``u_cmul0.re_re_e9[29]`` D and then ``u_limiter.g_lane[0].scale_e6[0]``
+  SE, after 693 and 322 violations; the third went 698, 322, 298, 1, 0) and
+  added 227 cells; it ended at 07:28.
+* band-profile-6: final at 07:29, sign-off ended at 08:03. **SIGNOFF
+  PASS**, 29 checks, ``frozen`` against band-base-20's database (ports,
+  pins, pin order and outline: 0 changes): setup +34.1 ps (SS, ``in_valid``
+  to ``u_ctrl.live_profile[14][8]``), hold +13.6 ps (FF), port skew
+  17.1 ps, clock pin slew 49.9 ps at TT
+  (``u_table.u_bank0_hi.wdata[10]``), drop 0.325%, 42.90 mW, 0 DRC,
+  mutants 30 of 30 and 20 of 20, routed utilization 54.8%.
