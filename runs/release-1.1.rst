@@ -440,11 +440,12 @@ CI of the release commit: ``bash .ci/run`` in a fresh clone of 2c8de18
 with an empty home folder passed 16 of 16 steps (03:58 to 04:15, 16 min
 30 s).
 
-Every stage of both revisions repeated the development runs of 4377f6d
-byte for byte at eight threads: ``cmp`` of the routed and final databases
-of band-base, demb-base and band-profile against the development
-checkout's gives no difference. The figures below are therefore those of
-band-base-19, demb-base-22 and band-profile-5, now from a clean checkout.
+Both revisions repeated the development runs of 4377f6d byte for byte at
+eight threads: ``cmp`` of the final databases (``6_final.odb``) of all four
+levels, and of the profile band's routed database, against the development
+checkout's gives no difference. The figures below therefore equal those of
+band-base-19, demb-base-22, band-profile-5 and demb-profile-5, now from a
+clean checkout and with a verdict for each.
 
 Base revision
 ~~~~~~~~~~~~~

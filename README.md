@@ -28,44 +28,33 @@ nine spare clusters along the south and east edges (demb-base-23), is in
 | Release | Commit | Record |
 |---|---|---|
 | 1.0 | 6d803d5 | `runs/release-1.0.rst` |
-| 1.1 (not made: the release runs of 8fc76bf and 1576582 did not finish both revisions) | - | `runs/release-1.1.rst` |
+| 1.1 | 2c8de18 | `runs/release-1.1.rst` (section Third run) |
 
 ## Status
 
-Release 1.1 has not been made. It holds both revisions with spare cells at
-both levels, a hold ECO that routes only the nets it changes (in rounds,
-each in a fresh router session), and the metal-only ECO stage. Two `make
-release THREADS=8` runs from clean checkouts stopped short of it
-(`runs/release-1.1.rst`): the run of 8fc76bf signed off the base and the
-profile band, but its profile top failed sign-off's clock pin slew (66.4 ps
-at `u_cfg_stage1/band_we`, limit 60 ps) and did not finish; 1576582 fixes
-the clock tree step that caused it (`runs/clock-trim-1.rst`), and its run
-stopped in the profile band's hold ECO on a global route overflow of one
-edge, which 4377f6d lets the detailed router clear. The levels were then
-built at 4377f6d in one development checkout from the second run's stages.
-Current state, development runs of 4377f6d:
+Release 1.1 is commit 2c8de18. One `make release THREADS=8` of it ran from
+a fresh clone with an empty build folder and an empty home folder, from
+03:58 UTC on 25 December (`runs/release-1.1.rst`, section Third
+run); the profile's idle power check had not ended when this was written. It holds both revisions with spare cells at both levels, a hold ECO
+that routes only the nets it changes (in rounds, each in a fresh router
+session), and the metal-only ECO stage. The final databases of all four levels
+equal those of the development runs of 4377f6d byte for byte (`cmp`). Two earlier
+release runs, of 8fc76bf and 1576582, did not finish both revisions; they
+stay in the same record.
 
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
-| band, base | band-base-19 | **SIGNOFF PASS**, 28 checks (the database of the second release run; its hold ECO at 4377f6d gave the same bytes) | 1576582, 4377f6d |
-| band, profile | band-profile-5 | **SIGNOFF PASS**, 29 checks, `[frozen]` against band-base-19: setup +34.1 ps, hold +13.6 ps, clock pin slew 49.9 ps, drop 0.325%, 42.90 mW | 4377f6d |
-| top, base | demb-base-22 | **SIGNOFF FAIL**, 27 checks pass; ir open on the 'tool:' row; `levels` fails because the development checkout streamed the band's GDS again after band-base-19's sign-off had judged it (the files differ in the header's time stamp; Open items). Clock pin slew 26.4 ps | 4377f6d |
-| top, profile | demb-profile-5 | no verdict: the run had not ended at the session's end; 25 checks had passed, `clocks` (16 of 16, the clock pin slew under 60 ps) and `frozen` among them, ir open on the 'tool:' row, drc, levels, goals and record not yet reported. Layout: setup +4.7 ps, hold +12.9 ps (FF), R6 within 5.8 ps | 4377f6d |
-
-The first release run of 8fc76bf, whose figures fill the targets table:
-
-| Level and revision | Run | Sign-off verdict | Commit |
-|---|---|---|---|
-| band, base | band-base-18 | **SIGNOFF PASS**, 28 checks; `--release` passes (28 checks) | 8fc76bf |
-| band, profile | band-profile-4 | **SIGNOFF PASS**, 29 checks, `[frozen]` against the base band of the same run; `--release` passes (29 checks) | 8fc76bf |
-| top, base | demb-base-21 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 8fc76bf |
-| top, profile | demb-profile-4 | not finished at the session's end; its checks so far: 23 pass, ir open on the 'tool:' row, **clocks FAIL**: clock pin slew 66.4 ps at `u_cfg_stage1/band_we` (limit 60 ps) | 8fc76bf |
+| band, base | band-base-20 | **SIGNOFF PASS**, 28 checks; `--release` passes (28 checks) | 2c8de18 |
+| band, profile | band-profile-6 | **SIGNOFF PASS**, 29 checks, `[frozen]` against band-base-20 (ports, pins, pin order, outline); `--release` passes (29 checks) | 2c8de18 |
+| top, base | demb-base-23 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 2c8de18 |
+| top, profile | demb-profile-6 | **SIGNOFF OPEN**, 29 checks pass, `levels` and `[frozen]` (against demb-base-23: ports, pins, pin order, outline) among them; only the drop is open, with the same 'tool:' reason | 2c8de18 |
 
 The counts are one lower than in a development checkout, since the lock
 check is not applicable in a clone with no folder beside it. The tops are
 not signed off: SIGNOFF OPEN is not SIGNOFF PASS, and their one open item
 is the sign-off command's drop analysis of a hardened block (row 'tool:' in
-`signoff/pending`), for which `make top-drop` stands in.
+`signoff/pending`), for which `make top-drop` stands in. `signoff run
+--release` was therefore not run on the tops.
 
 RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
 with its reason from a report: 731385b (the stitcher's band valid and start
@@ -75,47 +64,32 @@ on the configuration bus, since the north band's return missed setup by
 
 ## Targets and results
 
-Figures of the first release run of 1.1 (8fc76bf); the development runs of
-4377f6d follow in the second table.
+Figures of release 1.1 (the release run of 2c8de18).
 
 | Target | Limit | base | profile | Run |
 |---|---|---|---|---|
-| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench in the sign-off runs of band-base-18 and band-profile-4 |
+| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench in the sign-off runs of band-base-20 and band-profile-6 |
 | throughput, input bins per cycle | 8 | 8 | 8 | the same |
-| band setup and hold, sign-off, SS and FF | 0 ps | +11.6, +9.9 ps | +30.3, +9.0 ps | band-base-18, band-profile-4 |
-| band port skew at SS | at most 44.45 ps | 34.8 ps | 13.5 ps | the same |
-| band clock pin slew at TT | at most 60 ps | 52.3 ps | 52.1 ps | the same |
-| band static drop, worst net | at most 0.8% (5.6 mV at 0.7 V) | 0.354% | 0.315% | the same |
-| band insertion at SS | about 300 ps | 259.4 to 317.9 ps | 272.4 to 320.8 ps | the same (final report) |
+| band setup and hold, sign-off, SS and FF | 0 ps | +2.8 ps (`in_sof` to `u_input.next_pair[7]`), +13.2 ps | +34.1, +13.6 ps | band-base-20, band-profile-6 |
+| band port skew at SS | at most 44.45 ps | 29.2 ps | 17.1 ps | the same |
+| band clock pin slew at TT | at most 60 ps | 47.3 ps | 49.9 ps | the same |
+| band static drop, worst net | at most 0.8% (5.6 mV at 0.7 V) | 0.354% | 0.325% | the same |
+| band insertion at SS | about 300 ps | 257.2 to 310.3 ps | 266.9 to 315.2 ps | the same (final report) |
 | band utilization, routed | base 51%, profile about 55% | 51.2% | 54.8% | the same (`make outline`) |
-| band and top full-load power | | 42.79 mW, 192.79 mW | band 42.89 mW; top not finished in the release run (Open items) | band-base-18, band-profile-4, demb-base-21, demb-profile-4 |
-| band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | the same |
-| top setup and hold, sign-off | 0 ps | +8.6, +11.6 ps | not finished in the release run (Open items) | demb-base-21, demb-profile-4 |
-| top port skew at SS, func and shift | 44.45 ps in func, 0.5 ns in shift | 30.0 ps, 46.4 ps | not finished in the release run (Open items) | the same |
-| top clock pin slew at TT | at most 60 ps | 53.5 ps | **66.4 ps, FAIL** (`u_cfg_stage1/band_we`, one of 1,037 pins) | the same |
-| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | not finished in the release run (Open items) | the same |
+| band and top full-load power | | 42.78 mW, 192.80 mW | 42.90 mW, 193.02 mW | band-base-20, band-profile-6, demb-base-23, demb-profile-6 |
+| band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | band-base-20, band-profile-6 |
+| top setup and hold, sign-off | 0 ps | +12.6 ps (`u_band2/out_sof` to `u_stitch/out_data[181]`), +11.3 ps | +4.7 ps (`u_stitch/u_merge2.u_edge_odd.u_ram/rd_out[1]` to `u_stitch/out_data[183]`), +13.0 ps | demb-base-23, demb-profile-6 |
+| top port skew at SS, func and shift | 44.45 ps in func, 0.5 ns in shift | 27.0 ps, 45.9 ps | 36.0 ps, 50.2 ps | the same |
+| top clock pin slew at TT | at most 60 ps | 26.4 ps (`u_stitch/out_data[276]`) | 31.3 ps (`u_stitch/u_merge0.lower_count[2]`) | the same |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | the same |
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
-| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +5.8 and +6.9 ps, band 1 -2.2 and -0.6 ps, band 2 -2.0 and +2.7 ps, band 3 -7.0 and -7.1 ps | band 0 -11.0 and -6.7 ps, band 1 -5.5 and -7.8 ps, band 2 +9.0 and +8.2 ps, band 3 +10.4 and +3.8 ps (routed layout; its sign-off did not finish) | demb-base-21, demb-profile-4 (`6_final_clock.rpt`) |
-| flat timing, func and shift, SS and FF | 0 ps | func setup +8.3 ps (SS), hold +6.5 ps (FF); shift hold +15.2 ps (FF) | func setup +2.7 ps (SS), hold +7.0 ps (FF); shift hold +13.6 ps (FF) | `make flat-timing` in the release run |
-| idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | not finished in the release run (Open items) | `make idle-power` in the release run |
-| bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band) | sign-off runs above |
-| mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 30 of 30, 20 of 20; top not finished in the release run (Open items) | sign-off runs above |
+| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 -8.5 and -1.2 ps, band 1 +0.5 and +0.4 ps, band 2 -0.6 and +3.5 ps, band 3 -5.5 and -6.3 ps | band 0 +0.8 and +3.7 ps, band 1 +5.8 and +2.0 ps, band 2 +5.7 and +5.8 ps, band 3 +3.7 and -1.5 ps | demb-base-23, demb-profile-6 (`6_final_clock.rpt`) |
+| flat timing, func and shift, SS and FF | 0 ps | func setup +0.2 ps (SS), hold +12.6 ps (FF); shift hold +15.3 ps (FF) | func setup +3.1 ps (SS), hold +8.1 ps (FF); shift hold +14.4 ps (FF) | `make flat-timing` in the release run |
+| idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | not ended when this was written | `make idle-power` in the release run |
+| bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band); top 100%, 100% | sign-off runs above |
+| mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | sign-off runs above |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
 | replay proof, `demb_regs` alone under the register port's handshake | passes | passes by k-induction at depth 8, and the miter with the `demb_regs.sv:105` mutant passes; without the hold rule it fails | | `make proof`, `formal/run_replay.sh` |
-
-Development runs of 4377f6d (`runs/release-1.1.rst`, section Development
-runs of 4377f6d), the base revision:
-
-| Target | Limit | band-base-19 | demb-base-22 |
-|---|---|---|---|
-| setup and hold, sign-off, SS and FF | 0 ps | +2.8 ps (`in_sof` to `u_input.next_pair[7]`), +13.2 ps | +12.6 ps, +11.3 ps |
-| port skew at SS | 44.45 ps (top: in func; 0.5 ns in shift) | 29.2 ps | 27.0 ps (func), 45.9 ps (shift) |
-| clock pin slew at TT | at most 60 ps | 47.3 ps | 26.4 ps |
-| static drop | band 0.8%, top 1.2% | 0.354% | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` |
-| full-load power | | 42.78 mW | 192.80 mW |
-| R6, worst offset at SS and FF | within 20 ps | | band 0 -8.5 and -1.2 ps, band 1 +0.5 and +0.4 ps, band 2 -0.6 and +3.5 ps, band 3 -5.5 and -6.3 ps |
-| flat timing, func and shift | 0 ps | func setup +0.2 ps (SS), hold +12.6 ps (FF); shift hold +15.3 ps (FF) (`make flat-timing`) | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 |
 
 The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
@@ -128,11 +102,8 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
-| clock pin slew at TT, both levels | release run of 8fc76bf: band 52.3 ps, top 53.5 ps, profile top 66.4 ps, FAIL; development runs of 4377f6d: band 47.3 ps, base top 26.4 ps; limit 60 ps | the profile top of 8fc76bf crossed the limit at `u_cfg_stage1/band_we`: the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split (the base top's `u_regs/cfg_req[0]` the same way). 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`); no top clock pin is now farther than 56.3 um from its driver. The profile top with the change passed sign-off's clocks check (16 of 16 items) in a run that did not end (next row); on its routed database `u_cfg_stage1/band_we` reads 15.2 ps at SS, and the long wire now ends at its buffer's input (71.4 ps at SS, not a clock pin). Not changed: the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register, and the trim's placement estimate reads 14.4 ps there |
-| release 1.1, and the profile revision with the clock fix | not made | the release run of 8fc76bf did not finish its profile top, and the run of 1576582 stopped in the profile band's hold ECO (`GRT-0116`, fixed in 4377f6d); a run of both revisions from a clean checkout takes about five hours and must start first in a working session, with nothing beside it. In the development runs of 4377f6d the profile band passed sign-off (band-profile-5), the profile's own checks passed but idle-power (not finished), and the profile top's sign-off had passed 25 checks, clocks among them, but not ended when the session ended; release 1.0's profile top (demb-profile-3) is the last signed-off profile top, without spares |
-| own check `scan-shift` in make signoff | FAIL in the release run of 8fc76bf and in the development runs of 4377f6d (base top) | the top's Verilator build hit the check's 600 s time-out beside the top's sign-off and the other own checks; it takes about 2 minutes on an idle machine and under 4 minutes beside the sign-off. 8c64780 sets 1800 s; run again by hand with it on the base levels of 4377f6d, 6 of 6 band chains and 28 of 28 top chains pass. A `make signoff` with 8c64780 has not been run |
-| the base top's `levels` check in the development runs | FAIL (demb-base-22) | the development checkout was given the second release run's build folder, and `make` streamed the band's GDS again (its rule follows file dates); the new GDS differs from the one band-base-19's sign-off judged only in its header's time stamp, and `levels` asks for a band run that judged the very file. After the band's sign-off was run again on the new GDS (SIGNOFF PASS, 28 checks, the same figures), `signoff run --only levels` passed for the top; the full run's verdict stays FAIL. A clean checkout streams once; the GDS writer's time stamp makes a stream not repeat byte for byte |
-| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-19); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS |
+| clock pin slew at TT, both levels | release 1.1: band 47.3 ps (base) and 49.9 ps (profile), top 26.4 ps and 31.3 ps; limit 60 ps | the first release run of 8fc76bf failed it at the profile top (66.4 ps at `u_cfg_stage1/band_we`): the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split. 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`). Not changed: on the routed profile top the long wire now ends at `u_cfg_stage1/band_we`'s own buffer's input (71.4 ps at SS, not a clock pin, so no limit applies), and the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (the trim's placement estimate reads 14.4 ps there) |
+| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-20); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
 | metal-only cases on release 1.1's databases | not finished | on the release run of 8fc76bf, `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run; on the base levels of the development runs of 4377f6d, `make eco-cases` ran at a lower priority beside the profile's layout and was stopped again in `band_gate`'s first route pass. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases of 88eaa7b |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
@@ -143,24 +114,24 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 scripts cover what it does not measure, and each has a target that shows it
 failing on a bad input:
 
-| Check | Script | Fault target | Result (release 1.1, base; the profile's own checks are under Open items) |
+| Check | Script | Fault target | Result (release 1.1, base and profile) |
 |---|---|---|---|
-| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | FAIL in the release run: the six band chains passed, the top's Verilator build hit the check's 600 s time-out on a machine loaded by runs started beside the release; run again in the same tree once the load had gone, 28 of 28 top chains pass. The broken chain is caught |
+| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | pass at both revisions: 6 of 6 band chains and 28 of 28 top chains (1800 s time-out; the first release run of 8fc76bf failed on the earlier 600 s); the broken chain is caught |
 | four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass (CI) |
-| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | pass |
+| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | pass at both revisions (figures in Targets and results) |
 | utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` | pass |
 | idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | see below |
-| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given, 42.79 mW measured) |
+| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given; 42.78 mW base, 42.90 mW profile measured) |
 | the top's drop with each band's current at its via arrays | `scripts/top_drop.py` | `make top-drop-fault` | pass, 0.031%; the fault fails |
 | outline | `scripts/outline.py` | fails on an unrouted database | pass |
 | hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass |
-| slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass: worst band pin 202.8 ps (`u_band0/scan_en`); demb-base-17 failed it with 13 pins up to 942.8 ps |
+| slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass: worst band pin 225.9 ps (base, `u_band0/scan_en`) and 212.0 ps (profile, `u_band1/scan_en`), limit 320 ps; demb-base-17 failed it with 13 pins up to 942.8 ps |
 | profile's SRAM placement, spare cells and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` (a moved macro, strap and spare cell) | pass at both profile levels: 4 of 4 SRAMs, 576 of 576 spare cells and both grids (band), 10 of 10 macros and 144 of 144 spare cells (top) alike with the base's; the fault fails |
 
 In release 1.1 the idle check reads, for the base, 2.8% of full load for
-the band and 4.1% for the top with its four bands (3.718 mW against
-89.777 mW; the top's own cells alone 26.9%, 99.94% of pins annotated from
-the dump or the clock definition, the clock network 61.5% of idle).
+the band and 4.1% for the top with its four bands (3.702 mW against
+89.740 mW; the top's own cells alone 26.6%, 99.94% of pins annotated from
+the dump or the clock definition, the clock network 61.2% of idle).
 
 ## Spare cells and metal-only ECO
 
