@@ -477,7 +477,7 @@ Base revision
   within the 1800 s time-out) and idle-power (band 2.8% of full load, top
   with its four bands 4.1%).
 * ``signoff run signoff/band.toml --release -j 4`` on band-base-20's files
-  (08:08 to 08:42, beside the profile): **SIGNOFF PASS**, 28 checks, the
+  (08:04 to 08:39, beside the profile): **SIGNOFF PASS**, 28 checks, the
   release bars included.
 * The base's part ended at 08:35:23 (4 h 37 min, ``build/release/summary.txt``:
   "base finished (clean)").
@@ -497,3 +497,56 @@ Profile revision
   17.1 ps, clock pin slew 49.9 ps at TT
   (``u_table.u_bank0_hi.wdata[10]``), drop 0.325%, 42.90 mW, 0 DRC,
   mutants 30 of 30 and 20 of 20, routed utilization 54.8%.
+* ``signoff run signoff/band_profile.toml --release -j 4`` on
+  band-profile-6's files (08:43 to 09:23): **SIGNOFF PASS**, 29 checks, the
+  release bars included.
+* demb-profile-6: routed at 08:12; the hold ECO added 113 cells and routed
+  its changed nets in one round (316, 165, 161, 3, then 0 violations);
+  final at 08:34; sign-off ended at 09:36. **SIGNOFF OPEN**, 29 checks
+  pass, ``levels`` (band-profile-6's run says PASS) and ``frozen``
+  (against demb-base-23: ports, pins, pin order and outline, 0 changes)
+  among them; only ``ir`` is open, on the 'tool:' row (1.391% VDD, 9.74 mV
+  at ``u_band3``). Setup +4.7 ps (SS,
+  ``u_stitch/u_merge2.u_edge_odd.u_ram/rd_out[1]`` to
+  ``u_stitch/out_data[183]``), hold +13.0 ps (FF, ``u_band3/out_data[0]``
+  to ``u_stitch/u_merge2.u_edge_even.u_ram/wd_in[0]``), port skew 36.0 ps
+  in func at SS (limit 44.45 ps) and 50.2 ps in shift (limit 0.5 ns),
+  clock pin slew 31.3 ps at TT (``u_stitch/u_merge0.lower_count[2]``, 0 of
+  1,037 pins over 60 ps; 66.4 ps and a FAIL in the first run), 193.02 mW,
+  0 DRC, coverage 100% of lines and branches, mutants 28 of 30 and 19 of
+  20. R6 from ``6_final_clock.rpt``, offset at SS and FF: u_band0 +0.8
+  and +3.7 ps, u_band1 +5.8 and +2.0 ps, u_band2 +5.7 and +5.8 ps,
+  u_band3 +3.7 and -1.5 ps.
+* Own checks of the profile in ``make signoff``, each with its fault case
+  where it has one, passed: xcheck, check-levels, outline (band routed
+  utilization 54.8%), band-power (44.00 mW given, 42.90 mW measured),
+  top-drop (0.031% on VDD and VSS), handoff-sdc-fault, pin-slew (worst
+  band input ``u_band1/scan_en`` 212.0 ps), flat timing (func setup
+  +3.1 ps at SS, hold +8.1 ps at FF; shift hold +14.4 ps at FF),
+  scan-shift (6 of 6 band chains, 28 of 28 top chains) and check-frozen
+  (band: 4 of 4 SRAMs, 576 of 576 spare cells, both grids alike with the
+  base's; top: 10 of 10 macros, 144 of 144 spare cells, both grids alike).
+  idle-power: band 3.1% of full load, top with its four bands 4.5%
+  (4.027 mW against 90.467 mW; the top's own cells 26.1%, 99.94% of pins
+  annotated, the clock network 62.5% of idle).
+
+Metal-only cases on the release's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k eco-cases THREADS=8`` was started in the release tree at 08:04,
+once the base's levels had signed off, at a lower priority (its route was
+lowered further at 08:18, beside the profile top's hold ECO); at 09:56
+``make eco-case-demb_status THREADS=8`` was started beside it so that the
+two top cases ran side by side. The cases read band-base-20 and
+demb-base-23 and write only ``build/cases`` and ``build/signoff-cases``.
+Each case passes when sign-off's frozen, equivalence, routing and timing
+checks pass (``signoff run ... --only frozen,equiv,routing,timing``, 11
+checks).
+
+* ``band_gate``: two spares, ``spare_15_inv_0`` (11.8 um from its
+  partners) and ``spare_15_nand2_1`` (9.6 um); 5 changed nets routed; the
+  router went 135, 109, 109, then 0 violations. **Passes** the 11 checks:
+  setup +2.9 ps (SS), hold +13.7 ps (FF).
+* ``band_status``: one spare, ``spare_15_inv_0`` (7.8 um); 3 changed nets;
+  113, 110, 110, then 0 violations. **Passes** the 11 checks: setup
+  +2.2 ps, hold +13.7 ps.

@@ -85,7 +85,7 @@ Figures of release 1.1 (the release run of 2c8de18).
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
 | top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 -8.5 and -1.2 ps, band 1 +0.5 and +0.4 ps, band 2 -0.6 and +3.5 ps, band 3 -5.5 and -6.3 ps | band 0 +0.8 and +3.7 ps, band 1 +5.8 and +2.0 ps, band 2 +5.7 and +5.8 ps, band 3 +3.7 and -1.5 ps | demb-base-23, demb-profile-6 (`6_final_clock.rpt`) |
 | flat timing, func and shift, SS and FF | 0 ps | func setup +0.2 ps (SS), hold +12.6 ps (FF); shift hold +15.3 ps (FF) | func setup +3.1 ps (SS), hold +8.1 ps (FF); shift hold +14.4 ps (FF) | `make flat-timing` in the release run |
-| idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | not ended when this was written | `make idle-power` in the release run |
+| idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | band 3.1%, top with its bands 4.5% | `make idle-power` in the release run |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band); top 100%, 100% | sign-off runs above |
 | mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | sign-off runs above |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
@@ -131,7 +131,9 @@ failing on a bad input:
 In release 1.1 the idle check reads, for the base, 2.8% of full load for
 the band and 4.1% for the top with its four bands (3.702 mW against
 89.740 mW; the top's own cells alone 26.6%, 99.94% of pins annotated from
-the dump or the clock definition, the clock network 61.2% of idle).
+the dump or the clock definition, the clock network 61.2% of idle); for the profile, 3.1% for the band and
+4.5% for the top with its bands (4.027 mW against 90.467 mW; the top's own
+cells 26.1%, the clock network 62.5% of idle).
 
 ## Spare cells and metal-only ECO
 
