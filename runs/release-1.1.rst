@@ -530,6 +530,23 @@ Profile revision
   (4.027 mW against 90.467 mW; the top's own cells 26.1%, 99.94% of pins
   annotated, the clock network 62.5% of idle).
 
+The release's summary (``build/release/summary.txt``), whose verdict lines
+for each revision are those given above, and every own check and fault case
+PASS::
+
+    03:58:02 base band floorplan, 8 threads
+    04:01:15 base and profile side by side
+    08:35:23 base finished (clean)
+    10:17:23 profile finished (clean)
+    SIGNOFF PASS band-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN demb-base (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS band-profile: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN demb-profile (not signed off): 29 passed; open: ir; not applicable: lock, antenna, rebuilt, faults
+
+The run took 6 h 19 min, over the aim of about four hours: the profile
+band's hold ECO needs three router sessions (05:22 to 07:28, 2 h 6 min),
+and the profile's sign-off phase waits for the base's.
+
 Metal-only cases on the release's databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -34,8 +34,8 @@ nine spare clusters along the south and east edges (demb-base-23), is in
 
 Release 1.1 is commit 2c8de18. One `make release THREADS=8` of it ran from
 a fresh clone with an empty build folder and an empty home folder, from
-03:58 UTC on 25 December (`runs/release-1.1.rst`, section Third
-run); the profile's idle power check had not ended when this was written. It holds both revisions with spare cells at both levels, a hold ECO
+03:58 to 10:17 UTC on 25 December (6 h 19 min; `runs/release-1.1.rst`,
+section Third run), and every level and own check ended clean. It holds both revisions with spare cells at both levels, a hold ECO
 that routes only the nets it changes (in rounds, each in a fresh router
 session), and the metal-only ECO stage. The final databases of all four levels
 equal those of the development runs of 4377f6d byte for byte (`cmp`). Two earlier
