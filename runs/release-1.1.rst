@@ -563,7 +563,23 @@ checks).
 * ``band_gate``: two spares, ``spare_15_inv_0`` (11.8 um from its
   partners) and ``spare_15_nand2_1`` (9.6 um); 5 changed nets routed; the
   router went 135, 109, 109, then 0 violations. **Passes** the 11 checks:
-  setup +2.9 ps (SS), hold +13.7 ps (FF).
+  setup +2.9 ps (SS), hold +13.7 ps (FF); 73 nets rerouted in all.
 * ``band_status``: one spare, ``spare_15_inv_0`` (7.8 um); 3 changed nets;
   113, 110, 110, then 0 violations. **Passes** the 11 checks: setup
-  +2.2 ps, hold +13.7 ps.
+  +2.2 ps, hold +13.7 ps; 71 nets rerouted in all.
+* ``demb_scratch``: two spares, ``spare_3_nand2_1`` (18.3 um from its
+  partners) and ``spare_5_inv_0`` (44.2 um), as on the development
+  databases of 88eaa7b; 6 changed nets; 84, 50, 50, 6, 6, then 0
+  violations (the router's length error of the first attempt did not
+  recur). **Passes** the 11 checks: setup +12.7 ps, hold +11.6 ps; 53 nets
+  rerouted in all.
+* ``demb_status``: no new cell (a load moved to another driver and a cell
+  released); 2 changed nets; 74, 50, 50, 6, 6, then 0 violations.
+  **Passes** the 11 checks: setup +12.7 ps, hold +11.6 ps; 50 nets rerouted
+  in all. The full ``make -k eco-cases`` reached this case after the
+  second make had built it and ran its sign-off once more (10:30 to 10:34),
+  with the same result; the figures are from that last run.
+
+All four cases ended by 10:34. As before, the frozen tables keep the base
+layers, ports, pins, pin order and outline and no routing layer, since the
+router moves vias of untouched nets near the change.

@@ -105,7 +105,6 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | clock pin slew at TT, both levels | release 1.1: band 47.3 ps (base) and 49.9 ps (profile), top 26.4 ps and 31.3 ps; limit 60 ps | the first release run of 8fc76bf failed it at the profile top (66.4 ps at `u_cfg_stage1/band_we`): the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split. 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`). Not changed: on the routed profile top the long wire now ends at `u_cfg_stage1/band_we`'s own buffer's input (71.4 ps at SS, not a clock pin, so no limit applies), and the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (the trim's placement estimate reads 14.4 ps there) |
 | the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-20); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| metal-only cases on release 1.1's databases | not finished | on the release run of 8fc76bf, `band_gate` was stopped in its route to leave the machine to the profile top, and `band_status`, `demb_status` and `demb_scratch` did not run; on the base levels of the development runs of 4377f6d, `make eco-cases` ran at a lower priority beside the profile's layout and was stopped again in `band_gate`'s first route pass. `demb_scratch`'s cause is fixed in the stage (see Spare cells and metal-only ECO) and the case passed on the development databases of 88eaa7b |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies |
 
 ## Own checks
@@ -168,7 +167,12 @@ bands. The stage now finds a pin's instance through the database and stops
 when a new cell has no partner (1a38061). With it, on the same databases,
 the case took `spare_3_nand2_1` (18.3 um from its partners) and
 `spare_5_inv_0` (44.2 um), routed from 71 violations to 0 in six passes,
-and passed the 11 checks (`runs/release-1.1.rst`, Metal-only cases).
+and passed the 11 checks (`runs/release-1.1.rst`, Metal-only cases). On
+release 1.1's levels (band-base-20 and demb-base-23) all four cases pass
+the same 11 checks (`runs/release-1.1.rst`, section Third run): setup
++2.9, +2.2, +12.7 and +12.7 ps and hold +13.7, +13.7, +11.6 and +11.6 ps
+for `band_gate`, `band_status`, `demb_scratch` and `demb_status`, with 73,
+71, 53 and 50 nets rerouted in all.
 
 The stock recipe for keeping untouched wires (held nets made special in a
 scratch session read from DEF, the changed nets routed there and their
