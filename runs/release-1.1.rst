@@ -583,3 +583,7 @@ checks).
 All four cases ended by 10:34. As before, the frozen tables keep the base
 layers, ports, pins, pin order and outline and no routing layer, since the
 router moves vias of untouched nets near the change.
+
+CI of the last record commit: ``bash .ci/run`` in a fresh clone of cf0f945
+with an empty home folder passed 16 of 16 steps (10:34 to 10:50, 15 min
+57 s).
