@@ -511,6 +511,25 @@ under 15% of full load. The root gates make this possible: only the E0
 stage, the configuration registers and the gate enable logic see the clock
 while a band is idle.
 
+Full-load standard-cell power (``cell_power_mw``: sign-off's full-load power
+less its macros' power, at the typical corner, on the bench's workload from
+``frames_start_ns`` to ``frames_end_ns``) must lie at least 10% below that of
+release 1.1, at each level and in each revision, with every other target of
+this specification still met:
+
+==========  =================  ===========  =============
+level       revision           release 1.1  bound (max)
+==========  =================  ===========  =============
+band        base               21.217 mW    19.09 mW
+band        profile            21.334 mW    19.20 mW
+demb        base               4.738 mW     4.26 mW
+demb        profile            4.953 mW     4.45 mW
+==========  =================  ===========  =============
+
+The release 1.1 figures are those of the release run of 2c8de18
+(band-base-20, band-profile-6, demb-base-23, demb-profile-6). Each bound is
+a goal of the level's sign-off configuration, so that a run above it fails.
+
 Timing
 ------
 

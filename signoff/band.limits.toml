@@ -32,3 +32,8 @@ macro_mw.fakeram_256x64 = 4.5
 figure = "die_area_um2"
 min = 11750
 max = 11760
+
+# standard-cell power at full load, the macros' power left out
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"

@@ -16,3 +16,9 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # the profile band's cells are recorded against the estimate of 27,000
 [[goal]]
 figure = "logic_cells"
+
+# full-load power recovery (doc/spec.rst, Power): the standard cells' power
+# at least 10% below release 1.1's 21.334 mW (band-profile of the release run)
+[[goal]]
+figure = "cell_power_mw"
+max = 19.20

@@ -73,3 +73,8 @@ min = 8
 [[goal]]
 figure = "die_area_um2"
 max = 71594
+
+# standard-cell power at full load, the macros' power left out
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"

@@ -25,3 +25,9 @@ macro_mw.demb_band = 44.0
 workload = "test=workload"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
+
+# full-load power recovery (doc/spec.rst, Power): the standard cells' power
+# at least 10% below release 1.1's 4.738 mW (demb-base of the release run)
+[[goal]]
+figure = "cell_power_mw"
+max = 4.26

@@ -31,3 +31,9 @@ to_ns = "frames_end_ns"
 # cells of all levels, recorded against the estimate of 118,000
 [[goal]]
 figure = "all_levels_cells"
+
+# full-load power recovery (doc/spec.rst, Power): the standard cells' power
+# at least 10% below release 1.1's 4.953 mW (demb-profile of the release run)
+[[goal]]
+figure = "cell_power_mw"
+max = 4.45
