@@ -50,7 +50,7 @@ $(1)_FLOORPLAN_SET = $$($(1)_VIEWS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) \
 
 $(1)_SCAN_SET = PRIMARY_TAG=$(PRIMARY_TAG) SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" ASYNC_PORTS="$$($(1)_ASYNC_PORTS)"
 
-$(1)_PLACE_SET = $$($(1)_VIEWS_SET) SDC_FILE=constraints/$(1)_flow.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+$(1)_PLACE_SET = $$($(1)_VIEWS_SET) SDC_FILE=constraints/$(1)_flow.sdc PORT_BUDGET_MARGIN_PS=$(PORT_BUDGET_MARGIN_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)
 
 # the top times each band by its own views, one per corner
@@ -60,8 +60,8 @@ $(1)_CTS_SET = $$($(1)_PLACE_SET) CORNERS="$(CORNERS)" BLOCK_VIEWS=$$($(1)_BLOCK
 	LIB_FILES_FAST="$(FAST_LIBS) $$(addsuffix _FF.lib,$$($(1)_BLOCK_VIEWS))" \
 	CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUF_LIST="$(CTS_BUF_LIST)" \
 	CLOCK_BALANCE_CELL=$(CLOCK_BALANCE_CELL) SRAM_GATE_CELL=$(SRAM_GATE_CELL) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	CTS_CLUSTER_ARGS="$($(1)_CTS_CLUSTER_ARGS)" CLOCK_GATE_SIZED=$(CLOCK_GATE_SIZED) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) \
+	CTS_TREE_BUF=$(CTS_TREE_BUF) CTS_CLUSTER_ARGS="$($(1)_CTS_CLUSTER_ARGS)" CLOCK_GATE_SIZED=$(CLOCK_GATE_SIZED) \
 	CLOCK_ROOT_GATE=$(CLOCK_ROOT_GATE) CLOCK_ENABLE_AND=$(CLOCK_ENABLE_AND) CLOCK_PIN_BUF=$(CLOCK_PIN_BUF) \
 	CLOCK_TRIM_SLEW_PS=$(CLOCK_TRIM_SLEW_PS) CLOCK_TRIM_WINDOW_PS=$(CLOCK_TRIM_WINDOW_PS) \
 	CLOCK_TRIM_STEP_PS=$(CLOCK_TRIM_STEP_PS) CLOCK_TRIM_CELL=$(CLOCK_TRIM_CELL) CLOCK_SPLIT_CELL=$(CLOCK_SPLIT_CELL)
@@ -105,7 +105,7 @@ $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/stamps/2_floorplan
 # global placement
 $$($(1)_BUILD)/stamps/3_1_place_gp: $$($(1)_BUILD)/2_floorplan.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_PLACE_SET)' -- $$< \
-		flow/load.tcl flow/place_gp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		flow/load.tcl flow/place_gp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/3_1_place_gp.odb: $$($(1)_BUILD)/stamps/3_1_place_gp
 	@echo "== $(1) global placement"
@@ -124,7 +124,7 @@ $$($(1)_BUILD)/3_2_scan.odb: $$($(1)_BUILD)/stamps/3_2_scan
 # detailed placement and timing at placement
 $$($(1)_BUILD)/stamps/3_3_place_dp: $$($(1)_BUILD)/3_2_scan.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_PLACE_SET)' -- $$< \
-		flow/load.tcl flow/place_dp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		flow/load.tcl flow/place_dp.tcl flow/report.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 	@echo "== $(1) detailed placement"
@@ -135,8 +135,8 @@ $$($(1)_BUILD)/3_3_place_dp.odb: $$($(1)_BUILD)/stamps/3_3_place_dp
 $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(foreach corner,SS FF,$$(addsuffix _$$(corner).lib,$$($(1)_BLOCK_VIEWS)) \
 		$$(addsuffix _$$(corner).clock,$$($(1)_BLOCK_VIEWS))) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/cts.tcl flow/clock_trim.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		flow/corners.tcl flow/cts.tcl flow/recover.tcl flow/clock_trim.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 	@echo "== $(1) clock tree"
@@ -146,7 +146,7 @@ $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 # global route, repair on its parasitics, antennas
 $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ROUTE_SET)' -- $$(filter-out FORCE,$$^) \
-		flow/corners.tcl flow/global_route.tcl flow/report.tcl flow/report_corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		flow/corners.tcl flow/global_route.tcl flow/recover.tcl flow/report.tcl flow/report_corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/5_1_grt.odb: $$($(1)_BUILD)/stamps/5_1_grt
 	@echo "== $(1) global route"
@@ -167,7 +167,7 @@ $$($(1)_BUILD)/5_2_route.odb: $$($(1)_BUILD)/stamps/5_2_route
 $$($(1)_BUILD)/stamps/5_3_eco: $$($(1)_BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_ECO_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/eco.tcl flow/extract.tcl flow/guides.tcl flow/route_round.tcl flow/report.tcl flow/report_corners.tcl scripts/port_registers.tcl \
-		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/5_3_eco.odb: $$($(1)_BUILD)/stamps/5_3_eco
 	@echo "== $(1) hold ECO"
@@ -178,7 +178,7 @@ $$($(1)_BUILD)/5_3_eco.odb: $$($(1)_BUILD)/stamps/5_3_eco
 $$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/5_3_eco.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_FINAL_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/final.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/stamps/6_final
 	@echo "== $(1) fill and final timing"
@@ -285,6 +285,9 @@ proof:
 	sh formal/run_replay.sh proof
 	sh formal/run_replay.sh miter
 	sh formal/run_replay.sh fault
+	sh formal/run_gating.sh
+	sh formal/run_gating.sh fault
+	sh formal/run_gating.sh fault-rdata
 
 # the floorplan check must reject a wrong top routing layer
 check-floorplan-fault: $(band_BUILD)/3_2_scan.odb

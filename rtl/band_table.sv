@@ -78,11 +78,17 @@ module band_table (
   assign table_busy = write_valid;
 
   // loaded flags
+  // The flags change only while the table is written or cleared. Written as
+  // one register with one enable, the clear inside it, synthesis puts all
+  // 512 behind one clock gate; flag by flag, each had an enable of its own
+  // and all were clocked in every cycle at full load (run power-1).
   always_ff @(posedge clk) begin
-    if (!reset_n || loaded_clear)
-      loaded <= '0;
-    else if (write_valid)
-      loaded[write_word] <= 1'b1;
+    if (!reset_n || loaded_clear || write_valid) begin
+      if (!reset_n || loaded_clear)
+        loaded <= '0;
+      else
+        loaded <= loaded | (512'd1 << write_word);
+    end
   end
 
   always_ff @(posedge clk) begin

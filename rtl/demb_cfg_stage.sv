@@ -27,16 +27,28 @@ module demb_cfg_stage (
   end
 
   // forward bus
+  // The band reads the bus only in a cycle with band_req high, and band_req
+  // follows cfg_req one cycle later, as the bus does. Loaded only with
+  // cfg_req, the bus goes behind a clock gate: it was clocked in every cycle
+  // at full load, with the register port idle (run power-1).
   always_ff @(posedge clk_core) begin
-    band_we <= cfg_we;
-    band_addr <= cfg_addr;
-    band_wdata <= cfg_wdata;
+    if (cfg_req) begin
+      band_we <= cfg_we;
+      band_addr <= cfg_addr;
+      band_wdata <= cfg_wdata;
+    end
   end
 
   // read data
   // masked with the acknowledge so that every flop has a timed input, since
-  // the band ties bits 31:12 low and its timing view gives them no clock
-  always_ff @(posedge clk_core)
-    cfg_rdata <= band_ack ? band_rdata : '0;
+  // the band ties bits 31:12 low and its timing view gives them no clock.
+  // Zero but for the cycle after an acknowledge, as the top's OR of the
+  // stages needs; loaded only in a reset, with an acknowledge and in the
+  // cycle after it, so that it goes behind a clock gate: it was loaded with
+  // zero in every cycle at full load (run power-1).
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || band_ack || cfg_ack)
+      cfg_rdata <= (rst_n && band_ack) ? band_rdata : '0;
+  end
 
 endmodule

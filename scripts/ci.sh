@@ -27,6 +27,9 @@ group_band() {
   step replay sh formal/run_replay.sh proof
   step replay-miter sh formal/run_replay.sh miter
   step replay-fault sh formal/run_replay.sh fault
+  step gating sh formal/run_gating.sh
+  step gating-fault sh formal/run_gating.sh fault
+  step gating-fault-rdata sh formal/run_gating.sh fault-rdata
   step xcheck bash scripts/xcheck.sh
   step xcheck-fault bash scripts/xcheck.sh --fault
   step signoff-band signoff run signoff/band.toml -j "$threads" \
