@@ -143,7 +143,11 @@ foreach inst [$block getInsts] {
 
 # The balancing loads are left out, because with two corners loaded the
 # builder picks an inverter that it cannot find in the database (CTS-0118).
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+set tree_buf {}
+if {[info exists ::env(CTS_TREE_BUF)] && $::env(CTS_TREE_BUF) ne ""} {
+  set tree_buf [list -tree_buf $::env(CTS_TREE_BUF)]
+}
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$tree_buf \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(CTS_CLUSTER_ARGS)
 
 foreach {gate branch} $sram_gates {
@@ -232,6 +236,8 @@ report_clock_insertion $report
 # repair at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+source flow/recover.tcl
+recover_power_on_slack $::env(RECOVER_MARGIN_PS) $report
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

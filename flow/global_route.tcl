@@ -31,6 +31,8 @@ if {$incremental} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+source flow/recover.tcl
+recover_power_on_slack $::env(RECOVER_MARGIN_PS) $report
 # At the top, hold misses of about 200 ps came from registers clocked late
 # against the bands, and repair did not finish in 30 minutes on them
 # (demb-base-11); the tree step now balances the bands (flow/balance.tcl).

@@ -78,13 +78,21 @@ demb_SPARE_GRID = 5 5
 
 # placement
 PLACE_DENSITY = 0.60
+# each -max port budget is this much tighter in the flow's sessions than in
+# sign-off's, for sign-off's own choice of reference pin (flow/budgets.tcl)
+PORT_BUDGET_MARGIN_PS = 12
 
 # clock tree and repair
 CORNERS = slow fast
 CLOCK_WIRE_LAYER = M5
 CTS_ROOT_BUF = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+# the tree's inner buffers; empty leaves the choice to the tree builder
+CTS_TREE_BUF =
 SETUP_MARGIN_PS = 5
+# power recovery after the tree's and the global route's repair
+# (flow/recover.tcl) leaves every path with at least this setup slack
+RECOVER_MARGIN_PS = 20
 # a band port register this far after the mean at SS after routing loses a
 # delay buffer in the ECO stage (flow/eco.tcl), against sign-off's 44.45 ps
 PORT_LATE_PS = 15
