@@ -150,6 +150,22 @@ proc worst_sink_slew {clock} {
   return [list $worst $at]
 }
 
+# Runs SCRIPT in the caller's frame; on a stale estimate (EST-0104) it
+# estimates again and runs SCRIPT once more. At the profile top the estimate
+# went stale on a net changed earlier in the round, and on the band of the
+# clock-gated table flags (power recovery) during a leaf's upsize or split.
+proc with_fresh_estimate {script report_handle what} {
+  if {[catch {uplevel 1 $script} message options]} {
+    if {![string match *EST-0104* $message]} {
+      return -options $options $message
+    }
+    puts $report_handle "estimate refreshed before $what"
+    estimate_parasitics -placement
+    return [uplevel 1 $script]
+  }
+  return $message
+}
+
 # Leaf drivers whose sinks' slew at the slow corner is over SLEW_PS are
 # upsized up to a BUFx16f and then split in two halves. Leaf groups that
 # arrive more than WINDOW_PS before the mean of every sink at the slow
@@ -174,10 +190,10 @@ proc trim_clock {clock slew_ps window_ps step_ps buffer_cell report} {
       set at [lsearch $sizes $master]
       if {$at >= 0 && $at < [lsearch $sizes BUFx16f_ASAP7_75t_L]} {
         set larger [lindex $sizes [expr {$at + 1}]]
-        replace_cell $inst $larger
+        with_fresh_estimate {replace_cell $inst $larger} $handle $name
         puts $handle [format "slew  %-40s %.1f ps, %s to %s" $name $slew $master $larger]
       } else {
-        if {![split_leaf $name $::env(CLOCK_SPLIT_CELL) clktrim_split_$index]} {
+        if {![with_fresh_estimate {split_leaf $name $::env(CLOCK_SPLIT_CELL) clktrim_split_$index} $handle $name]} {
           puts $handle [format "slew  %-40s %.1f ps, %s left as it is" $name $slew $master]
           continue
         }
@@ -194,16 +210,7 @@ proc trim_clock {clock slew_ps window_ps step_ps buffer_cell report} {
         set net [get_nets -of_objects $input]
         set command [list insert_buffer -net $net -load_pins $input -buffer_cell $buffer_cell \
           -buffer_name clktrim_buf_$index -net_name clktrim_net_$index]
-        # At the profile top the estimate went stale on a net changed earlier
-        # in the round (EST-0104): estimate again and retry once.
-        if {[catch $command message]} {
-          if {![string match *EST-0104* $message]} {
-            error $message
-          }
-          puts $handle "estimate refreshed before [get_full_name $input]"
-          estimate_parasitics -placement
-          eval $command
-        }
+        with_fresh_estimate $command $handle [get_full_name $input]
         incr index
       }
       puts $handle [format "early %-40s %.1f ps before the mean, %d buffers" $name $early $count]
