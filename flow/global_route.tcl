@@ -38,9 +38,22 @@ recover_power_on_slack $::env(RECOVER_MARGIN_PS) $report
 # (demb-base-11); the tree step now balances the bands (flow/balance.tcl).
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 detailed_placement
+# The band's incremental route stopped the same way (GRT-0228) once power
+# recovery resized cells during the repair (band-base-21); the band is then
+# routed again in full, as the top always is.
+set full [expr {!$incremental}]
 if {$incremental} {
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
-} else {
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt} message]} {
+    if {![string match *GRT-0228* $message]} {
+      error $message
+    }
+    set handle [open $report a]
+    puts $handle "incremental route stopped (GRT-0228), routed again in full"
+    close $handle
+    set full 1
+  }
+}
+if {$full} {
   global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
 }
 global_connect
