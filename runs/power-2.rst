@@ -145,9 +145,8 @@ band-profile-6's databases before and after the ECO).
 
 The router's pin access alone (``scripts/pin_access_probe.tcl``, 4 threads,
 8 min) on band-profile-6's ECO database found an access point for every
-standard-cell pin: ``#stdCellPinNoAp = 0`` of 111,571 pins. The pins that
-stopped the router had access points when the passes began; they lost them
-inside the router's passes, once neighbouring wires were ripped up and
-routed again. Pin access before the route therefore does not name them, and
-freeing nets ahead of the first round was not tried. The cause of the lost
-access was not found.
+standard-cell pin: ``#stdCellPinNoAp = 0`` of 111,571 pins, the two that
+stopped the router among them. The databases from before the stopped rounds
+were not kept, so it is not known whether pin access would have named them
+there; on the finished database it names none. Freeing nets ahead of the
+first round was not tried, and the cause of the stops was not found.
