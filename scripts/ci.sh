@@ -62,7 +62,7 @@ wait
 
 passed=0
 failed=0
-for name in model proof proof-fault replay replay-miter replay-fault xcheck xcheck-fault signoff-band signoff-demb profile-rtl signoff-demb-profile \
+for name in model proof proof-fault replay replay-miter replay-fault gating gating-fault gating-fault-rdata xcheck xcheck-fault signoff-band signoff-demb profile-rtl signoff-demb-profile \
             flow floorplan-check-fault early-band early-demb; do
   read -r verdict _ seconds < "build/ci/$name.status" || verdict=FAIL
   echo "$verdict $name (${seconds:-?} s)"
