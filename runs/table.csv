@@ -170,3 +170,15 @@ demb-profile-6,demb,profile,cts,0.0,0.0,14.7,,,1257.3,5.5
 demb-profile-6,demb,profile,grt,0.0,0.0,10.6,0,,1275.1,5.6
 demb-profile-6,demb,profile,eco_extracted,-7.2,-10.3,-2.3,,0,1275.1,5.6
 demb-profile-6,demb,profile,final,0.0,0.0,12.9,0,0,1283.0,5.6
+band-base-21,band,base,cts,0.0,0.0,14.8,,,4317.4,51.0
+band-base-21,band,base,grt,-3.5,-9.2,10.1,0,,4350.9,51.4
+band-base-21,band,base,eco_extracted,-11.8,-666.6,6.6,,0,4350.9,51.4
+band-base-21,band,base,final,0.0,0.0,8.8,0,0,4393.7,51.9
+demb-base-24,demb,base,cts,0.0,0.0,15.0,,,1225.7,5.3
+demb-base-24,demb,base,grt,0.0,0.0,0.3,0,,1255.1,5.5
+demb-base-24,demb,base,eco_extracted,-2.9,-8.7,1.5,,0,1255.1,5.5
+demb-base-24,demb,base,final,0.0,0.0,11.6,0,0,1262.6,5.5
+band-profile-7,band,profile,cts,0.0,0.0,14.9,,,4593.3,54.3
+band-profile-7,band,profile,grt,0.0,0.0,14.4,0,,4616.9,54.6
+band-profile-7,band,profile,eco_extracted,0.0,0.0,1.5,,0,4616.9,54.6
+band-profile-7,band,profile,final,0.0,0.0,10.4,0,0,4634.7,54.8

@@ -41,6 +41,10 @@ for arg in sys.argv[1:]:
     for label, key, form in FIGURES:
         if key is None:
             value = figures["power_mw"] - figures["macro_power_mw"]
+        elif key not in figures and key.endswith("slack_ns"):
+            # a run with --only power judges no timing: shown as not run
+            values[label] = "not run"
+            continue
         elif key not in figures:
             sys.exit(f"FAIL {report_file} has no figure {key}")
         else:
