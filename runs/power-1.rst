@@ -26,7 +26,9 @@ How the script splits the power
 * Role, by instance name and cell, the first that matches: clock tree and
   gates (``clkbuf*``, ``clktrim*``, ``clkbal*`` and every ICG), registers
   (scan flops and lockup latches), spares, the port-latency plan's delay
-  buffers (``delaybuf*``), hold buffers (``hold*``), port buffers
+  buffers (``delaybuf*``: the tree builder's delay buffers, CTS-0036, with
+  which it balances branches, at the top the registers against the bands'
+  clock pins), hold buffers (``hold*``), port buffers
   (``portbuf*``, ``input*``, ``output*``), other repair buffers
   (``place*``, ``rebuffer*``, ``split*``, ``wire*``, ``max*``, ``load*``),
   ties, and the rest as logic.

@@ -182,3 +182,7 @@ band-profile-7,band,profile,cts,0.0,0.0,14.9,,,4593.3,54.3
 band-profile-7,band,profile,grt,0.0,0.0,14.4,0,,4616.9,54.6
 band-profile-7,band,profile,eco_extracted,0.0,0.0,1.5,,0,4616.9,54.6
 band-profile-7,band,profile,final,0.0,0.0,10.4,0,0,4634.7,54.8
+demb-profile-7,demb,profile,cts,0.0,0.0,15.0,,,1257.3,5.5
+demb-profile-7,demb,profile,grt,-2.2,-3.6,8.8,0,,1266.6,5.5
+demb-profile-7,demb,profile,eco_extracted,0.0,0.0,2.5,,0,1266.6,5.5
+demb-profile-7,demb,profile,final,0.0,0.0,10.8,0,0,1272.1,5.5
