@@ -64,7 +64,9 @@ $(1)_CTS_SET = $$($(1)_PLACE_SET) CORNERS="$(CORNERS)" BLOCK_VIEWS=$$($(1)_BLOCK
 	CTS_TREE_BUF=$(CTS_TREE_BUF) CTS_CLUSTER_ARGS="$($(1)_CTS_CLUSTER_ARGS)" CLOCK_GATE_SIZED=$(CLOCK_GATE_SIZED) \
 	CLOCK_ROOT_GATE=$(CLOCK_ROOT_GATE) CLOCK_ENABLE_AND=$(CLOCK_ENABLE_AND) CLOCK_PIN_BUF=$(CLOCK_PIN_BUF) \
 	CLOCK_TRIM_SLEW_PS=$(CLOCK_TRIM_SLEW_PS) CLOCK_TRIM_WINDOW_PS=$(CLOCK_TRIM_WINDOW_PS) \
-	CLOCK_TRIM_STEP_PS=$(CLOCK_TRIM_STEP_PS) CLOCK_TRIM_CELL=$(CLOCK_TRIM_CELL) CLOCK_SPLIT_CELL=$(CLOCK_SPLIT_CELL)
+	CLOCK_TRIM_STEP_PS=$(CLOCK_TRIM_STEP_PS) CLOCK_TRIM_CELL=$(CLOCK_TRIM_CELL) CLOCK_SPLIT_CELL=$(CLOCK_SPLIT_CELL) \
+	CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) SCAN_ORDER_TOLERANCE_PS=$(SCAN_ORDER_TOLERANCE_PS) \
+	SCAN_ORDER_PENALTY_UM_PER_PS=$(SCAN_ORDER_PENALTY_UM_PER_PS) SCAN_LONG_HOP_UM=$(SCAN_LONG_HOP_UM)
 
 $(1)_ROUTE_SET = $$($(1)_CTS_SET) TOP_LAYER=$$($(1)_TOP_LAYER) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT)
@@ -136,7 +138,7 @@ $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(foreach corner,S
 		$$(addsuffix _$$(corner).clock,$$($(1)_BLOCK_VIEWS))) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/cts.tcl flow/recover.tcl flow/clock_trim.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
+		flow/delay_chains.tcl flow/restitch.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 	@echo "== $(1) clock tree"

@@ -179,6 +179,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# the builder's delay chains from small buffers
+source flow/delay_chains.tcl
+rebuild_delay_chains $::env(CLOCK_DELAY_CELL) 5 $::env(REPORT_DIR)/4_cts_delay_chains.rpt
+detailed_placement
+estimate_parasitics -placement
+
 # the bands' targets brought to the top's registers before any repair
 if {$::env(BLOCK_VIEWS) ne ""} {
   source flow/balance.tcl
@@ -228,6 +234,14 @@ if {$::env(BLOCK_VIEWS) ne ""} {
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
 }
+
+# scan chains ordered by clock arrival as well as by place
+source flow/restitch.tcl
+restitch_chains $stage_dir/scan_chains.txt $::env(SCAN_ORDER_TOLERANCE_PS) \
+  $::env(SCAN_ORDER_PENALTY_UM_PER_PS) $::env(SCAN_LONG_HOP_UM) $::env(CLOCK_BALANCE_CELL) \
+  $::env(REPORT_DIR)/4_cts_scan.rpt
+detailed_placement
+estimate_parasitics -placement
 
 report_stage $report "clock tree"
 report_corners $report

@@ -119,6 +119,18 @@ CLOCK_SPLIT_CELL = BUFx8_ASAP7_75t_L
 SRAM_GATE_CELL = ICGx4_ASAP7_75t_R
 # delay buffer in front of a band's clock pin at the top (flow/balance.tcl)
 CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+# the tree builder's delay chains rebuilt from this buffer, their last
+# member kept (flow/delay_chains.tcl). BUFx2 tracked the bands' BUFx12 trees
+# worse across corners (u_band1 21.5 ps late at SS, 3.1 ps early at FF after
+# the balance); BUFx4 kept the offsets of the BUFx12 chains (runs/power-4.rst)
+CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_TAG)
+# scan chains ordered again after the tree (flow/restitch.tcl): a next flop
+# clocked later at FF than the flop before it, by more than the tolerance,
+# costs the penalty for each ps over; a hop over SCAN_LONG_HOP_UM gets a
+# buffer, as in flow/scan.py
+SCAN_ORDER_TOLERANCE_PS = 0
+SCAN_ORDER_PENALTY_UM_PER_PS = 2
+SCAN_LONG_HOP_UM = 30
 
 # routing
 MIN_ROUTING_LAYER = M2
