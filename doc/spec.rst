@@ -233,6 +233,11 @@ adds enable gates below the root gates. The test enable of every gate is
 
 Flip-flops are swapped to SDFH scan flops after floorplan and stitched by
 location after global placement: six chains in a band and four at the top.
+Once the clock tree is built, each chain is ordered again, with the same
+flops and the same first and last flop, by location and by clock arrival at
+FF, so that a flop seldom drives the scan input of a flop clocked later
+than itself: such a shift path needs hold buffers, and they switch with the
+flop's functional output at full load.
 Chains 0 to 2 at the top hold the top's ``clk_core`` registers and chain 3
 its ``clk_cfg`` registers. Chain 4 + 6b + k is chain k of band b. A chain
 stays in one clock domain and never ends on a synchronizer's first stage.
@@ -434,7 +439,8 @@ clock, beside the root gate, and ANDs the root enable into its own enable.
 Both latches hold their enables through the same low phase, so every
 register sees the same edges, and every gated register is then one gate
 deep. The SRAM enable gates stay below the root gate, as in the RTL, beside
-each SRAM's clock pin. Leaves hold at most 20 sinks within 30 um.
+each SRAM's clock pin. Leaves hold at most 30 sinks within 40 um, and the
+tree builder places its buffers at most 100 um apart.
 
 After the build, leaf groups that arrive more than 15 ps before the mean of
 all sinks at SS get one BUFx2 ahead of their driver for each 20 ps. Leaves
@@ -442,6 +448,12 @@ whose estimated slew at SS is over 55 ps are upsized up to a BUFx16f and then
 split into a nearer and a farther half, each behind a BUFx8 at its centroid.
 The estimate is set low because a leaf estimated at 76 ps read 88.9 ps at TT
 once routed, against the 60 ps limit.
+
+Where the tree builder balances an early branch with a chain of delay
+buffers, the chain keeps its last buffer and the others are BUFx4, as many
+as give the builder's arrival within 5 ps (the mean of SS and FF): the
+builder strings its root buffer, a BUFx12, which switches at the full clock
+rate for the same delay. This holds at both levels.
 
 .. list-table::
    :header-rows: 1

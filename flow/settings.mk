@@ -99,12 +99,15 @@ PORT_LATE_PS = 15
 # flat timing reads hold inside a band 4 to 6 ps worse than the band alone
 HOLD_MARGIN_PS = 15
 # band clock plan (doc/spec.rst, Clock tree): gates in low threshold, the
-# root gate sized for its branch, leaves of up to 20 sinks within 30 um, a
-# root buffer at the clock pin, then early leaf groups delayed in 20 ps steps
-# to within 15 ps of the mean, and leaves over 55 ps of estimated slew at SS
-# upsized up to a BUFx16f and then split in two. A leaf estimated at 76 ps
-# at SS read 88.9 ps at TT once routed (band-base-14), against 60.
-band_CTS_CLUSTER_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 30
+# root gate sized for its branch, leaves of up to 30 sinks within 40 um and
+# the tree builder's buffers at most every 100 um, a root buffer at the clock
+# pin, then early leaf groups delayed in 20 ps steps to within 15 ps of the
+# mean, and leaves over 55 ps of estimated slew at SS upsized up to a
+# BUFx16f and then split in two. A leaf estimated at 76 ps at SS read 88.9
+# ps at TT once routed (band-base-14), against 60. Leaves of 20 sinks within
+# 30 um and the builder's own buffer distance gave the tree 0.19 mW more on
+# the workload at the tree step (runs/power-4.rst)
+band_CTS_CLUSTER_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 100
 demb_CTS_CLUSTER_ARGS =
 CLOCK_GATE_SIZED = ICGx2_ASAP7_75t_L
 CLOCK_ROOT_GATE = ICGx4_ASAP7_75t_L
