@@ -39,16 +39,17 @@ recover_power_on_slack $::env(RECOVER_MARGIN_PS) $report
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 detailed_placement
 # The band's incremental route stopped the same way (GRT-0228) once power
-# recovery resized cells during the repair (band-base-21); the band is then
-# routed again in full, as the top always is.
+# recovery resized cells during the repair (band-base-21), and ended with
+# congestion (GRT-0116) where the first route had none (band-profile-9); the
+# band is then routed again in full, as the top always is.
 set full [expr {!$incremental}]
 if {$incremental} {
   if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt} message]} {
-    if {![string match *GRT-0228* $message]} {
+    if {![regexp {GRT-(0228|0116)} $message -> code]} {
       error $message
     }
     set handle [open $report a]
-    puts $handle "incremental route stopped (GRT-0228), routed again in full"
+    puts $handle "incremental route stopped (GRT-$code), routed again in full"
     close $handle
     set full 1
   }

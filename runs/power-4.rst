@@ -145,3 +145,132 @@ What goes into the full runs
 Both changes, in both levels and both revisions (8e7ce64): BUFx4 delay
 chains and the scan restitch at 0 ps and 2 um/ps. The threshold swap of
 item 3 is left out.
+
+Full runs of the second attempt (8e7ce64)
+-----------------------------------------
+
+One development checkout, ``make band-route THREADS=8`` for each revision
+side by side from the tree step (the placement of power-3's runs was
+unchanged), then ``make demb-route THREADS=8`` for each. Sign-off in full
+on both bands (``-j 3``, ``--record``, so ``runs/signoff.csv`` now holds
+these runs' figures), and ``--only power,goals`` on the tops into folders
+of their own. Runs: band-base-22, band-profile-8, demb-base-25 and
+demb-profile-8. The own checks (``make signoff``) and the metal-only cases
+were not run on these databases.
+
+Band-base-22: SIGNOFF FAIL, 27 checks pass; ``goals`` fails on
+``cell_power_mw`` alone (19.574 mW, at most 19.09 mW). Setup +1.1 ps at SS
+(``u_ctrl.request_addr[5]`` to ``u_table.loaded_group[1]``), hold +13.8 ps
+at FF, port skew 26.0 ps (limit 44.45), clock pin slew 53.5 ps at TT (limit
+60), drop 0.305%, mutants 29 of 30 and 20 of 20, 41.137 mW in all. Neither
+band's ECO route stopped on DRT-1231 in this run.
+
+Band-profile-8: SIGNOFF FAIL, 28 checks pass, ``[frozen]`` against
+band-base-22 among them; ``goals`` fails on ``cell_power_mw`` alone (19.570
+mW, at most 19.20 mW). Setup +10.2 ps, hold +11.2 ps, port skew 19.5 ps,
+clock pin slew 54.9 ps, drop 0.268%, mutants 29 of 30 and 20 of 20.
+
+Band-base-22 against band-base-21 (power-3), by role
+(``scripts/power_record.py``), and its hold buffers by the pin they end on
+(``scripts/hold_buffer_probe.tcl`` joined with sign-off's instances):
+
+============================  ============  ============  ========
+role                          band-base-21  band-base-22  change
+============================  ============  ============  ========
+logic                         8.278         8.287         +0.009
+registers                     5.578         5.612         +0.034
+clock tree and gates          2.890         2.881         -0.009
+other repair buffers          1.822         1.841         +0.019
+hold buffers                  0.938         0.679         -0.259
+port-latency delay buffers    0.172         0.120         -0.052
+port buffers                  0.153         0.154         +0.001
+total                         19.832        19.574        -0.258
+============================  ============  ============  ========
+
+Hold buffers on scan inputs: 2,147 (0.625 mW) to 1,014 (0.288 mW); on the
+flat logic's inputs 919 to 1,127 (0.216 to 0.278 mW); on data inputs 357
+to 425 (0.093 to 0.111 mW). The restitch took 0.34 mW from the scan inputs
+and gave 0.08 mW back elsewhere; the longer chains' wires show in the
+registers' switching (+0.03 mW).
+
+Demb-base-25 (on band-base-22's views), judged by ``--only power,goals``:
+``cell_power_mw`` 4.178 mW (at most 4.26 mW), the goal passes; the flow's
+final report reads setup +5.0 ps at SS and hold +12.0 ps at FF, and the
+top's registers lie within -12.3 to +10.1 ps of each band's target (R6,
+``6_final_clock.rpt``). Against demb-base-24, by role:
+
+============================  ============  ============  ========
+role                          demb-base-24  demb-base-25  change
+============================  ============  ============  ========
+registers                     1.027         1.030         +0.003
+clock tree and gates          0.831         0.833         +0.002
+logic                         0.812         0.815         +0.003
+port buffers                  0.667         0.667         0.000
+port-latency delay buffers    0.596         0.376         -0.220
+hold buffers                  0.549         0.360         -0.189
+other repair buffers          0.107         0.097         -0.010
+total                         4.588         4.178         -0.410
+============================  ============  ============  ========
+
+The delay buffers are 71 BUFx4 and BUFx12 cells against 69 BUFx12. The
+hold buffers fell from 1,292 to 724; at the tree step the BUFx4 chains had
+given 488 against 748 (item 5), and the bands' views changed too; the two
+causes were not separated.
+
+Demb-profile-8 (on band-profile-8's views), the same way:
+``cell_power_mw`` 4.4715 mW against 4.953 in release 1.1 (-9.7%) and 4.530
+in demb-profile-7, over its bound of 4.45 mW by 0.02 mW; ``goals`` fails.
+The flow's final report reads setup +8.0 ps at SS and hold +12.4 ps at FF;
+R6 offsets -10.5 to +1.8 ps. By role: registers 1.032, clock tree and
+gates 0.930, logic 0.829, port buffers 0.669, hold buffers 0.628 (1,092
+cells), delay buffers 0.304 (53), other repair buffers 0.079 mW. Against
+the base top the hold buffers (1,092 against 724, +0.268 mW) and the tree
+(+0.097 mW) make the difference; where the profile's hold buffers sit was
+not looked into.
+
+All levels, release 1.1 against this run (``scripts/power_compare.py``;
+slack "not run" for the tops)::
+
+   power_mw                        42.780          41.137          42.899          41.134         192.802         192.241         193.016         192.537
+   cell_power_mw                   21.217          19.574          21.334          19.570           4.738           4.178           4.953           4.471
+   macro_power_mw                  21.563          21.562          21.564          21.564         188.064         188.064         188.063         188.066
+   internal_power_mw               16.051          14.704          16.132          14.699           5.092           4.599           5.166           4.730
+   switching_power_mw               8.135           7.885           8.176           7.876           1.930           1.863           2.069           2.028
+   leakage_power_mw                 0.594           0.548           0.590           0.560           0.780           0.780           0.781           0.780
+   clock_power_mw                   3.486           3.001           3.539           3.054           1.372           1.230           1.384           1.260
+   sequential_power_mw              6.382           5.612           6.364           5.676           1.459           1.030           1.460           1.032
+   combinational_power_mw          11.349          10.962          11.432          10.840           1.906           1.918           2.109           2.179
+   setup_slack_ps                    +2.8            +1.1           +34.1           +10.2           +12.6         not run            +4.7         not run
+   hold_slack_ps                    +13.2           +13.8           +13.6           +11.2           +11.3         not run           +13.0         not run
+   standard cells                   31924           31946           34196           33402            7872            7830            8339            8363
+   SLVT share                       18.5%            5.4%           15.9%            7.9%            0.2%            1.3%            0.8%            0.6%
+   hold buffers                      2854            2632            3312            2264             953             724            1419            1092
+
+Where this leaves the target
+----------------------------
+
+=============  ===========  ==========  ======  =====================
+level          release 1.1  this run    change  bound (max)
+=============  ===========  ==========  ======  =====================
+band base      21.217 mW    19.574 mW   -7.7%   19.09 mW: missed
+band profile   21.334 mW    19.570 mW   -8.3%   19.20 mW: missed
+top base       4.738 mW     4.178 mW    -11.8%  4.26 mW: met
+top profile    4.953 mW     4.4715 mW   -9.7%   4.45 mW: missed
+=============  ===========  ==========  ======  =====================
+
+The third attempt (84dfe0b) takes the band's clock tree lever that the
+tree step supports: leaves of up to 30 sinks within 40 um and the tree
+builder's buffers at most 100 um apart (``-distance_between_buffers``).
+At the tree step on band-base-22's placement database, with
+band-base-22's activity: power-4's flow 19.508 mW (tree 2.949 mW); the
+buffer distance alone 19.448 (tree 2.866); with ``-tree_buf BUFx8`` as
+well 19.450; with the larger leaves as well 19.321 (tree 2.756 mW, 318
+cells against 354; hold 0.518 mW). The skew at the tree step rose from
+67.7 to 73.4 ps at SS, which sign-off's port skew (44.45 ps on port
+registers) will judge. At the band this would leave about 19.39 mW, still
+over both bounds: the rest of the band's power is logic (8.29 mW),
+registers (5.61 mW, nearly all the clock pins of 3,093 SDFHx1 flops, each
+clocked in every cycle at full load) and buffers of the placement's
+electrical repair on high-fanout nets (989 ``place*`` cells, 1.72 mW in
+band-base-21). The full runs of the third attempt, band-base-23 and
+band-profile-9, had reached global route when this record was written.

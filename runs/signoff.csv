@@ -5,36 +5,38 @@ band-base,bench_frames_start_ns,288538
 band-base,bench_idle_end_ns,291677
 band-base,bench_idle_start_ns,289009
 band-base,bench_latency_cycles,14
-band-base,cell_area_um2,4267.2
+band-base,cell_area_um2,4271.44
+band-base,cell_power_mw,19.5741
 band-base,core_area_um2,11267.4
 band-base,die_area_um2,11759.6
 band-base,excepted_endpoints,0
 band-base,exceptions,4
-band-base,hold_slack_ns,0.009853
+band-base,hold_slack_ns,0.013779
 band-base,period_ns,0.889
-band-base,power_mw,42.7937
-band-base,setup_slack_ns,0.011625
-band-base,synth_cells,27465
-band-base,timed_endpoints,13034
-band-base,wire_length_um,136731
+band-base,power_mw,41.1365
+band-base,setup_slack_ns,0.001121
+band-base,synth_cells,27354
+band-base,timed_endpoints,13036
+band-base,wire_length_um,138589
 band-profile,bench_bins_per_cycle,8
 band-profile,bench_frames_end_ns,293106
 band-profile,bench_frames_start_ns,288538
 band-profile,bench_idle_end_ns,291677
 band-profile,bench_idle_start_ns,289009
 band-profile,bench_latency_cycles,14
-band-profile,cell_area_um2,4515.54
+band-profile,cell_area_um2,4514.08
+band-profile,cell_power_mw,19.5704
 band-profile,core_area_um2,11267.4
 band-profile,die_area_um2,11759.6
 band-profile,excepted_endpoints,0
 band-profile,exceptions,4
-band-profile,hold_slack_ns,0.013434
+band-profile,hold_slack_ns,0.011183
 band-profile,period_ns,0.889
-band-profile,power_mw,42.8221
-band-profile,setup_slack_ns,0.03006
-band-profile,synth_cells,29223
-band-profile,timed_endpoints,14620
-band-profile,wire_length_um,141187
+band-profile,power_mw,41.1344
+band-profile,setup_slack_ns,0.010236
+band-profile,synth_cells,29229
+band-profile,timed_endpoints,14622
+band-profile,wire_length_um,141786
 demb-base,bench_bins_per_cycle,8
 demb-base,bench_frames_end_ns,293106
 demb-base,bench_frames_start_ns,288538

@@ -62,10 +62,19 @@ check of both bands passing but for the new power goal and the recorded
 figures of 1.1: band base 19.832 mW of standard cells (-6.5% against 1.1,
 bound 19.09 mW), band profile 19.762 mW (-7.4%, bound 19.20 mW), top base
 4.588 mW (-3.2%, bound 4.26 mW) and top profile 4.530 mW (-8.5%, bound
-4.45 mW); only `--only power,goals` was run on the tops.
-The levers and what each gave are in `runs/power-1.rst` to
-`runs/power-3.rst`; the own checks and the metal-only cases were not run
-on these databases.
+4.45 mW); only `--only power,goals` was run on the tops. The second, of
+8e7ce64 (`runs/power-4.rst`: the tree builder's delay chains from BUFx4,
+the scan chains ordered again by clock arrival after the tree), brought the
+top base under its bound at 4.178 mW (-11.8%, demb-base-25) and the top
+profile to 4.4715 mW (-9.7%, demb-profile-8, 0.02 mW over its bound of
+4.45 mW), while the bands stayed over theirs: band
+base 19.574 mW (-7.7%, band-base-22) and band profile 19.570 mW (-8.3%,
+band-profile-8), each failing sign-off on that goal alone. The third
+attempt (84dfe0b: the band's leaves of up to 30 sinks within 40 um, the tree
+builder's buffers at most 100 um apart) is judged at the tree step only so
+far (19.508 to 19.321 mW there). The levers and what each gave are in
+`runs/power-1.rst` to `runs/power-4.rst`; the own checks and the metal-only
+cases were not run on the databases of either attempt.
 
 RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
 with its reason from a report: 731385b (the stitcher's band valid and start
@@ -88,7 +97,7 @@ Figures of release 1.1 (the release run of 2c8de18).
 | band insertion at SS | about 300 ps | 257.2 to 310.3 ps | 266.9 to 315.2 ps | the same (final report) |
 | band utilization, routed | base 51%, profile about 55% | 51.2% | 54.8% | the same (`make outline`) |
 | band and top full-load power | | 42.78 mW, 192.80 mW | 42.90 mW, 193.02 mW | band-base-20, band-profile-6, demb-base-23, demb-profile-6 |
-| standard-cell full-load power (`cell_power_mw`) | at least 10% below 1.1: band 19.09 (base) and 19.20 mW (profile), top 4.26 and 4.45 mW | 1.1: band 21.217 mW, top 4.738 mW; first 1.2 run (48bb23d): band 19.832 mW, top 4.588 mW, both over the bound | 1.1: band 21.334 mW, top 4.953 mW; first 1.2 run: band 19.762 mW, top 4.530 mW, both over the bound | release runs; band-base-21, band-profile-7, demb-base-24, demb-profile-7 (`runs/power-3.rst`) |
+| standard-cell full-load power (`cell_power_mw`) | at least 10% below 1.1: band 19.09 (base) and 19.20 mW (profile), top 4.26 and 4.45 mW | 1.1: band 21.217 mW, top 4.738 mW; first 1.2 run (48bb23d): band 19.832 mW, top 4.588 mW, both over the bound; second (8e7ce64): band 19.574 mW, over, top 4.178 mW, under | 1.1: band 21.334 mW, top 4.953 mW; first 1.2 run: band 19.762 mW, top 4.530 mW, both over the bound; second: band 19.570 mW, over, top 4.4715 mW, over | release runs; band-base-21, band-profile-7, demb-base-24, demb-profile-7 (`runs/power-3.rst`); band-base-22, band-profile-8, demb-base-25, demb-profile-8 (`runs/power-4.rst`) |
 | band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | band-base-20, band-profile-6 |
 | top setup and hold, sign-off | 0 ps | +12.6 ps (`u_band2/out_sof` to `u_stitch/out_data[181]`), +11.3 ps | +4.7 ps (`u_stitch/u_merge2.u_edge_odd.u_ram/rd_out[1]` to `u_stitch/out_data[183]`), +13.0 ps | demb-base-23, demb-profile-6 |
 | top port skew at SS, func and shift | 44.45 ps in func, 0.5 ns in shift | 27.0 ps, 45.9 ps | 36.0 ps, 50.2 ps | the same |
@@ -107,7 +116,7 @@ The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
 figures, and `runs/*.rst` the runs that decided something (the band's clock
 plan in band-base-14 and band-base-15, the top's stage and ECO in
-demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, the band's input budgets in the flow's report against sign-off in input-budget-1, the releases in release-1.0 and release-1.1, and the power recovery in power-1 to power-3).
+demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, the band's input budgets in the flow's report against sign-off in input-budget-1, the releases in release-1.0 and release-1.1, and the power recovery in power-1 to power-4).
 
 ## Open items
 
@@ -117,8 +126,8 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | clock pin slew at TT, both levels | release 1.1: band 47.3 ps (base) and 49.9 ps (profile), top 26.4 ps and 31.3 ps; limit 60 ps | the first release run of 8fc76bf failed it at the profile top (66.4 ps at `u_cfg_stage1/band_we`): the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split. 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`). Not changed: on the routed profile top the long wire now ends at `u_cfg_stage1/band_we`'s own buffer's input (71.4 ps at SS, not a clock pin, so no limit applies), and the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (the trim's placement estimate reads 14.4 ps there) |
 | the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-20); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS Since 7a7428b the flow's sessions count each `-max` budget from the pin nearest the slow corner's mean, 12 ps tighter, and each `-min` budget from the pin nearest the fast corner's (`flow/budgets.tcl`): band-base-21's final report then read +4.6 ps at SS, as its sign-off did (`runs/power-2.rst`, `runs/power-3.rst`) |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| time of a release run | 6 h 19 min for release 1.1 (aim about 4 h 30 min) | the profile band's hold ECO takes three router sessions (05:22 to 07:28 in the release run): the first two stop on a pin without an access point (DRT-1231, `u_cmul0.re_re_e9[29]` D, then `u_limiter.g_lane[0].scale_e6[0]` SE), and each new session runs the router's first passes again; the profile's sign-off phase waits for the base's (`scripts/release.sh`). The router's pin access alone on that band's ECO database finds an access point for every pin (`#stdCellPinNoAp = 0` of 111,571, `runs/power-2.rst` section 6), so it does not name the pins ahead of the route; the cause of the stops was not found. In the development runs of 48bb23d both bands' ECOs stopped once, on SI pins of `u_cmul0.part_re_e11` (`runs/power-3.rst`) |
-| full-load standard-cell power (`cell_power_mw`), at least 10% below release 1.1 | development runs of 48bb23d: band base 19.832 mW (-6.5%; bound 19.09), band profile 19.762 mW (-7.4%; bound 19.20), top base 4.588 mW (-3.2%; bound 4.26), top profile 4.530 mW (-8.5%; bound 4.45) | first of three attempts (`runs/power-1.rst` to `runs/power-3.rst`): clock gating of the band's 512 table flags and of the top's configuration stages, power recovery after the tree's and the global route's repair, port budgets by corner. The bands' sign-off fails on this goal alone (and on `record`, whose figures are release 1.1's). The gating and the new synthesis took 1.9 mW from registers, tree and logic, while repair buffers (+347) and hold buffers (+630) added 0.46 mW, whose causes are not yet separated |
+| time of a release run | 6 h 19 min for release 1.1 (aim about 4 h 30 min) | the profile band's hold ECO takes three router sessions (05:22 to 07:28 in the release run): the first two stop on a pin without an access point (DRT-1231, `u_cmul0.re_re_e9[29]` D, then `u_limiter.g_lane[0].scale_e6[0]` SE), and each new session runs the router's first passes again; the profile's sign-off phase waits for the base's (`scripts/release.sh`). The router's pin access alone on that band's ECO database finds an access point for every pin (`#stdCellPinNoAp = 0` of 111,571, `runs/power-2.rst` section 6), so it does not name the pins ahead of the route; the cause of the stops was not found. In the development runs of 48bb23d both bands' ECOs stopped once, on SI pins of `u_cmul0.part_re_e11` (`runs/power-3.rst`); in those of 8e7ce64 neither stopped (`runs/power-4.rst`) |
+| full-load standard-cell power (`cell_power_mw`), at least 10% below release 1.1 | second attempt, development runs of 8e7ce64: band base 19.574 mW (-7.7%; bound 19.09), band profile 19.570 mW (-8.3%; bound 19.20), top base 4.178 mW (-11.8%; bound 4.26, met), top profile 4.4715 mW (-9.7%; bound 4.45) | first attempt (`runs/power-3.rst`): clock gating of the band's table flags and of the top's configuration stages, power recovery, port budgets by corner; second (`runs/power-4.rst`): the tree builder's delay chains from BUFx4 (the top's delay buffers 0.496 to 0.23 mW at the tree step) and the scan chains ordered again by clock arrival after the tree (the band's hold buffers on scan inputs 2,147 to 1,014, 0.625 to 0.288 mW). The bands' sign-off fails on this goal alone; the tops were judged by `--only power,goals`. The profile top's 1,092 hold buffers (0.628 mW, against the base top's 724 and 0.360 mW) are the difference between the two tops. The flops' and the tree's swap to RVT was judged and left out (24 ps more clock to output at SS against +4.6 ps of setup, and 16% more leaf slew). Third attempt (84dfe0b, the band's clock leaves and buffer distance) not yet run in full; after it, a band that still misses goes on the pending list with its best figure |
 | surviving mutants | top 2 of 30 and 1 of 20 (release 1.1); band 1 of 30 on the RTL of bd00f8e | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies. `band_table.sv:87`: by sign-off's description, pin B of the flags' clear mux, which carries the constant zero of `loaded <= '0`, stuck at 0 in bit 470; that leaves the logic as it was, so no bench can catch it (the bench is locked as released in 1.1) |
 
 ## Own checks
