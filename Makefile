@@ -399,9 +399,17 @@ band-power: build/signoff/band-$(VARIANT)/report.json
 # each revision has its own sign-off configuration
 signoff_config = signoff/$(1)$(if $(filter profile,$(VARIANT)),_profile).toml
 
-# the band's own run is made once, not on every check that reads it
+# The band's own run is made once, not on every check that reads it. Its
+# status stands: SIGNOFF FAIL fails the target, and the report is kept, so
+# that `make signoff` reads its verdict without running it again.
+.PRECIOUS: build/signoff/band-$(VARIANT)/report.json
 build/signoff/band-$(VARIANT)/report.json: | band-route
-	-signoff run $(call signoff_config,band) -j $(THREADS)
+	signoff run $(call signoff_config,band) -j $(THREADS)
+
+# a level's verdict from its sign-off report: SIGNOFF PASS and SIGNOFF OPEN
+# (all that failed is on the pending list) pass; any other verdict, or a
+# report without one, fails
+verdict = $(PYTHON) -c 'import json, sys; v = str(json.load(open(sys.argv[1])).get("verdict", "none")); print("sign-off verdict of", sys.argv[1] + ":", v); sys.exit(v.replace("SIGNOFF ", "") not in ("PASS", "OPEN"))'
 
 # Every level from a clean checkout to GDS, the sign-off command on the top
 # and the project's own checks side by side. Each check runs with its fault
@@ -423,15 +431,22 @@ own-%:
 	  else echo "FAIL $$check" | tee $(OWN_DIR)/$$check.result; tail -n 20 $(OWN_DIR)/$$check.log; fi; \
 	done
 
-signoff: views build/signoff/band-$(VARIANT)/report.json
+signoff: views
 	@$(MAKE) --no-print-directory band-route demb-route
+	@$(MAKE) --no-print-directory build/signoff/band-$(VARIANT)/report.json || \
+	  echo "the band's sign-off run failed; the top and the own checks still run, and its verdict is read at the end"
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/*.result $(OWN_DIR)/*.log
 	@signoff run $(call signoff_config,demb) -j $(THREADS) > $(OWN_DIR)/signoff-demb.log 2>&1 & top=$$!; \
 	  $(MAKE) --no-print-directory -j $(OWN_JOBS) --output-sync=target $(addprefix own-,$(OWN_UNITS)); \
-	  wait $$top; cat $(OWN_DIR)/signoff-demb.log; \
+	  wait $$top; top_status=$$?; cat $(OWN_DIR)/signoff-demb.log; \
 	  echo "own checks, $(VARIANT):"; cat $(OWN_DIR)/*.result; \
-	  test $$(cat $(OWN_DIR)/*.result | wc -l) -eq $(words $(OWN_CHECKS)) && ! grep -q '^FAIL' $(OWN_DIR)/*.result
+	  status=0; \
+	  $(verdict) build/signoff/band-$(VARIANT)/report.json || status=1; \
+	  echo "top sign-off run: exit $$top_status"; test $$top_status -eq 0 || status=1; \
+	  test $$(cat $(OWN_DIR)/*.result | wc -l) -eq $(words $(OWN_CHECKS)) || status=1; \
+	  ! grep -q '^FAIL' $(OWN_DIR)/*.result || status=1; \
+	  exit $$status
 
 # spare cells' count, area and leakage at TT on each routed level
 .PHONY: spare-cost

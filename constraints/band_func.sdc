@@ -30,7 +30,12 @@ set_input_delay {*}$core -min -10 [get_ports in_*]
 
 # band output
 set_output_delay {*}$core -max 360 [get_ports out_*]
-set_output_delay {*}$core -min 10 [get_ports out_*]
+# the minimum is the top's shortest path from the pin less the capture's
+# hold and the top's 20 ps offset (budget notes, Port budgets): out_data
+# reaches the edge SRAMs' write data by wire alone (0 - 50 - 20), out_valid and
+# out_sof their enables through two gates (15 - 50 - 20)
+set_output_delay {*}$core -min -70 [get_ports out_data*]
+set_output_delay {*}$core -min -55 [get_ports {out_valid out_sof}]
 
 # configuration bus and reset from the top's registers
 set_input_delay {*}$core -max 350 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] core_rst_n}]

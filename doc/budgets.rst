@@ -32,11 +32,19 @@ are at SS (LVT, 0.63 V, 100 C): a BUFx4 driving 100 um of M5 takes about
        offset.
    * - ``out_*``
      - 360
-     - 10
+     - -70 (``out_data``), -55 (``out_valid``, ``out_sof``)
      - The top's merge logic ahead of its E13 register: 50 ps of wire and
        buffer, 200 ps for the 18-bit add, 60 ps to saturate and select,
-       30 ps of setup, plus the offset. The minimum is the register's hold
-       plus the offset, less the 15 ps select path at FF.
+       30 ps of setup, plus the offset. A minimum output delay is the
+       shortest path outside less the capture's hold, less the offset, since
+       a capture clocked up to 20 ps after the band's mean needs the data
+       held that much longer. The shortest captures are the edge SRAMs
+       (``sram_32x46``, 50 ps of hold in its Liberty view at every corner):
+       ``out_data`` of bands 1 to 3 reaches their write data by wire alone
+       (0 - 50 - 20 = -70 ps), and ``out_valid`` and ``out_sof`` reach their
+       enable and address through two gates, at least 15 ps at FF
+       (15 - 50 - 20 = -55 ps). The top's registers need less: 15 ps of
+       select path less 5 ps of hold, less the offset (-10 ps).
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``core_rst_n``
      - 350
      - 0

@@ -13,9 +13,14 @@ modes = ["func"]
 input_ns = [-0.01, 0.47]
 
 [[timing.port]]
-name = ["out_*"]
+name = ["out_data*"]
 modes = ["func"]
-output_ns = [0.01, 0.36]
+output_ns = [-0.07, 0.36]
+
+[[timing.port]]
+name = ["out_valid", "out_sof"]
+modes = ["func"]
+output_ns = [-0.055, 0.36]
 
 [[timing.port]]
 name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "core_rst_n", "scan_in*"]
