@@ -412,11 +412,12 @@ build/signoff/band-$(VARIANT)/report.json: | band-route
 verdict = $(PYTHON) -c 'import json, sys; v = str(json.load(open(sys.argv[1])).get("verdict", "none")); print("sign-off verdict of", sys.argv[1] + ":", v); sys.exit(v.replace("SIGNOFF ", "") not in ("PASS", "OPEN"))'
 
 # Every level from a clean checkout to GDS, the sign-off command on the top
-# and the project's own checks side by side. Each check runs with its fault
+# and the project's own checks side by side, then the top's drop, which reads
+# the activity of the top's sign-off run. Each check runs with its fault
 # target in one job, since the two share a work folder; every check runs
 # and the failures are listed. The layouts are brought up to date first and
 # in one job, since four checks finding a stale stage would each build it.
-OWN_UNITS = check-levels scan-shift xcheck flat-timing idle-power outline band-power top-drop \
+OWN_UNITS = check-levels scan-shift xcheck flat-timing idle-power outline band-power \
 	handoff-sdc pin-slew $(if $(filter profile,$(VARIANT)),check-frozen)
 OWN_JOBS = 4
 OWN_THREADS = 2
@@ -440,6 +441,7 @@ signoff: views
 	@signoff run $(call signoff_config,demb) -j $(THREADS) > $(OWN_DIR)/signoff-demb.log 2>&1 & top=$$!; \
 	  $(MAKE) --no-print-directory -j $(OWN_JOBS) --output-sync=target $(addprefix own-,$(OWN_UNITS)); \
 	  wait $$top; top_status=$$?; cat $(OWN_DIR)/signoff-demb.log; \
+	  $(MAKE) --no-print-directory own-top-drop CHECK_THREADS=$(THREADS); \
 	  echo "own checks, $(VARIANT):"; cat $(OWN_DIR)/*.result; \
 	  status=0; \
 	  $(verdict) build/signoff/band-$(VARIANT)/report.json || status=1; \

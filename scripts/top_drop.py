@@ -1,7 +1,9 @@
-"""Usage: openroad -python -exit scripts/top_drop.py [ODB] [--out DIR] [--fault single-attach]
+"""Usage: openroad -python -exit scripts/top_drop.py [ODB] --libs LIBS --spef SPEF --activity TCL
+       [--sdc SDC] [--out DIR] [--fault single-attach]
 
 Static drop of the top with each band's current drawn at the top's M6 to M7
-via arrays over that band's supply pins."""
+via arrays over that band's supply pins, and the top's own cells and edge
+SRAMs drawing their full-load power."""
 import argparse
 import csv
 import os
@@ -25,6 +27,10 @@ parser.add_argument("odb", nargs="?", default="build/demb-base/6_final.odb")
 parser.add_argument("--config", default="signoff/demb.toml")
 parser.add_argument("--volts", type=float, default=0.7, help="typical corner supply")
 parser.add_argument("--out", default="build/drop")
+parser.add_argument("--libs", required=True, help="typical Liberty files, the band's view among them")
+parser.add_argument("--sdc", default="constraints/demb_func.sdc")
+parser.add_argument("--spef", required=True)
+parser.add_argument("--activity", required=True, help="the sign-off run's activity of the full-load workload")
 parser.add_argument("--fault", choices=["single-attach"],
                     help="give the band instances their power instead of the sinks")
 args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
@@ -60,6 +66,9 @@ macro_mw = config.get("power", {}).get("macro_mw", {})
 if "demb_band" not in macro_mw:
     fail(f"{args.config} gives no [power] macro_mw.demb_band")
 band_watts = macro_mw["demb_band"] * 1e-3
+if "fakeram_32x46" not in macro_mw:
+    fail(f"{args.config} and its includes give no [power] macro_mw.fakeram_32x46")
+sram_watts = macro_mw["fakeram_32x46"] * 1e-3
 limit_pct = config.get("limits", {}).get("ir_drop_pct")
 if limit_pct is None:
     fail(f"{args.config} and its includes give no [limits] ir_drop_pct")
@@ -67,8 +76,9 @@ supply_layer = config.get("routing", {}).get("top_supply_layer")
 if supply_layer is None:
     fail(f"{args.config} and its includes give no [routing] top_supply_layer")
 
-if not os.path.exists(args.odb):
-    fail(f"{args.odb} does not exist")
+for path in [args.odb, args.sdc, args.spef, args.activity] + args.libs.split():
+    if not os.path.exists(path):
+        fail(f"{path} does not exist")
 os.makedirs(args.out, exist_ok=True)
 tech = Tech()
 design = Design(tech)
@@ -88,7 +98,38 @@ if not bands:
 
 
 def tcl(command):
-    design.evalTclString(command)
+    return design.evalTclString(command)
+
+
+# the top's own cells at the typical corner with the workload's activity
+for lib in args.libs.split():
+    tcl(f"read_liberty {lib}")
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {args.sdc}")
+tcl(f"read_spef {args.spef}")
+tcl("namespace eval ::so {}")
+tcl(f"source {args.activity}")
+srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_32x46"]
+if not srams:
+    fail(f"{args.odb} holds no fakeram_32x46 instance")
+total = tcl("""
+set total 0.0
+foreach inst [sta::network_leaf_instances] {
+  if {[string match *ASAP7* [get_property $inst ref_name]]} {
+    set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+  }
+}
+set total
+""")
+try:
+    cell_watts = float(total)
+except ValueError:
+    fail(f"unparsed standard-cell power: {total!r}")
+if cell_watts <= 0.0:
+    fail("the top's own cells draw no power with the given activity")
+print(f"top cells {cell_watts * 1e3:.3f} mW with the workload's activity, "
+      f"{len(srams)} edge SRAMs {sram_watts * 1e3:.1f} mW each, "
+      f"{len(bands)} bands {band_watts * 1e3:.1f} mW each")
 
 
 for name in SUPPLY:
@@ -204,10 +245,12 @@ for band in bands:
 for net_sinks in sinks.values():
     for sink, watts in net_sinks.items():
         tcl(f"psm::set_inst_power [[ord::get_db_block] findInst {sink}] {scene} {watts!r}")
+for sram in srams:
+    tcl(f"psm::set_inst_power [[ord::get_db_block] findInst {sram.getName()}] {scene} {sram_watts!r}")
 if args.fault:
     print(f"fault: {band_watts * 1e3:.1f} mW on each band instance's own attach, no sinks")
 else:
-    print(f"each band's {band_watts * 1e3:.1f} mW spread over its via arrays; the top's own cells draw no current")
+    print(f"each band's {band_watts * 1e3:.1f} mW spread over its via arrays")
 
 
 def worst_drop(name):

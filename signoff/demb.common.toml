@@ -61,7 +61,7 @@ reason = "held in clk_core from done until the next request; clk_cfg loads it on
 
 [[crossing]]
 scheme = "static"
-from = ["u_band*.cfg_rdata"]
+from = ["u_band*.cfg_rdata[12]", "u_band*.cfg_rdata[13]", "u_band*.cfg_rdata[14]", "u_band*.cfg_rdata[15]", "u_band*.cfg_rdata[16]", "u_band*.cfg_rdata[17]", "u_band*.cfg_rdata[18]", "u_band*.cfg_rdata[19]", "u_band*.cfg_rdata[20]", "u_band*.cfg_rdata[21]", "u_band*.cfg_rdata[22]", "u_band*.cfg_rdata[23]", "u_band*.cfg_rdata[24]", "u_band*.cfg_rdata[25]", "u_band*.cfg_rdata[26]", "u_band*.cfg_rdata[27]", "u_band*.cfg_rdata[28]", "u_band*.cfg_rdata[29]", "u_band*.cfg_rdata[30]", "u_band*.cfg_rdata[31]"]
 modes = ["func"]
 reason = "bits 31 to 12 of every band's read data are tied low (every band register is at most 12 bits wide), so the band's timing view gives them no clock"
 
