@@ -215,7 +215,9 @@ pair 511.
 
 Gaps inside a frame are allowed. Every pair of an open frame leaves the band
 exactly 13 cycles after it was on ``in_data``, and the top adds one more
-register, so the latency at the demb ports is 14 cycles for every bin.
+register, so the latency at the demb ports is 14 cycles for every bin. A pair
+that is on ``in_data`` at clk_core edge L is taken by pipeline register Ek at
+edge L + k, where E0 to E12 are in the band and E13 is at the top.
 
 Coefficient table and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,26 +241,30 @@ table before the last one.
 
 A commit (a write to the top's ``COMMIT`` register) reaches all four bands in
 the same clk_core cycle and makes each band's commit pending. A band applies a
-pending commit at the first of these two points:
+pending commit at the end of the first cycle of either of these kinds:
 
-* an accepted ``in_sof``, in the cycle after the band's ``cfg_req`` for the
-  commit or later. The frame that this pair opens is the first one to use the
-  new state.
+* the cycle of an accepted ``in_sof``, if it is the cycle after the band's
+  ``cfg_req`` for the commit or later. The frame that this pair opens is the
+  first one to use the new state.
 * a cycle in which the band has no open frame and no read in flight in E0 to
-  E2.
+  E2. After pair 511 of a frame, on ``in_data`` at edge L, the first such
+  cycle follows the pair's exit from E2 at edge L+3 and ends at edge L+4.
 
 Applying a commit makes the pending ceiling (and in the profile revision, the
 pending profile) live. It swaps the banks only if the inactive bank is
 completely loaded (``LOADED`` is 512). Otherwise the banks stay as they are and
-``PARTIAL`` is set. Then the commit is no longer pending. Since every band
-applies a commit before its next frame opens and frame starts are aligned, all
-four bands change tables and ceilings at the same frame.
+``PARTIAL`` is set. Then the commit is no longer pending. Applying a commit
+leaves the stage as it is. Since every band applies a commit before its next
+frame opens and frame starts are aligned, all four bands change tables and
+ceilings at the same frame.
 
-A ceiling, profile or coefficient write while a commit is pending is
-acknowledged, discarded, and sets ``DISCARD``. A commit while one is pending
-changes nothing. The frame's bank, and the ceiling or profile entries applied
-to each of its coefficients, are sampled when its pair passes E0 and E1 and
-travel with the pair, so a commit never changes a frame that has started.
+A ceiling, coefficient or (in the profile revision) profile write that acts
+while a commit is pending, up to and including the cycle in which the commit
+is applied, is acknowledged, discarded, and sets ``DISCARD``. A commit while
+one is pending changes nothing. The frame's bank, and the ceiling or profile
+entries applied to each of its coefficients, are sampled when its pair passes
+E0 and E1 and travel with the pair, so a commit never changes a frame that has
+started.
 
 Limiter
 ~~~~~~~
@@ -297,19 +303,27 @@ Band b's results leave on lanes 2b and 2b+1, one cycle after the band's
 their cycles. Every lane whose ``out_valid`` bit is low carries 0.
 
 The top holds the upper band's pairs 0 to 31 of each boundary (bands 1, 2 and
-3 over bands 0, 1 and 2) in two edge RAMs, even and odd bins, each word a bin
-and a 10-bit frame tag. When lower band b's pair 480 + j leaves, the top adds
-the held pair j of band b+1 to it, lane by lane, and saturates each part to 18
-bits, if all of the following hold. Otherwise band b's pair leaves unchanged.
+3 over bands 0, 1 and 2) in two edge RAMs, one for the even and one for the
+odd bins. Each word holds a bin, and its 10 spare bits are written 0. When
+lower band b's pair 480 + j leaves, the top adds the held pair j of band b+1
+to it, lane by lane, and saturates each part to 18 bits, if all of the
+following hold. Otherwise band b's pair leaves unchanged.
 
 * The boundary is aligned: both bands' last frame started in the same cycle.
 * Held pair j was written in the upper band's current frame (a flag for each
   j, cleared by core reset and at each of the upper band's frame starts).
-* The held word's tag equals the lower band's frame number (both count frame
-  starts modulo 1,024 from core reset).
-* The edge RAM was not taken by a write in the cycle of the read. Where a
-  write and a read meet on one edge RAM in a cycle, the write wins, the read
-  counts as a miss, and ``COLLIDE`` of that boundary is set.
+* The edge RAM was not taken by a write in the cycle of the read. Upper
+  pairs 0 to 31 are written at their E13 edge, and the read for lower pair
+  480 + j takes place at that pair's E12 edge, so a write and a read meet
+  when an upper pair was on ``in_data`` one cycle before a lower one. Where
+  they meet on one edge RAM, the write wins, the read counts as a miss, and
+  ``COLLIDE`` of that boundary is set.
+
+Note that the flag and the alignment together tie a held pair to the lower
+band's current frame, because both bands opened their current frames in the
+same cycle. The top reads for every lower pair 480 to 511 and sets
+``COLLIDE`` whenever a write takes the RAM in that cycle, also when the
+boundary is not aligned or the flag is clear.
 
 Frame starts at the four bands must come in the same cycle. When ``out_sof``
 bits differ in a cycle, ``MISALIGN`` is set, and each boundary whose two bands
@@ -325,8 +339,9 @@ The port runs on ``clk_cfg`` with a four-phase handshake.
 2. The port performs the access in the core domain and raises ``reg_ack``,
    with the read data on ``reg_rdata``.
 3. The master lowers ``reg_req``.
-4. The port lowers ``reg_ack`` in the cycle after it sees ``reg_req`` low. The
-   master may raise ``reg_req`` again once ``reg_ack`` is low.
+4. The port lowers ``reg_ack`` at the first ``clk_cfg`` rising edge that
+   samples ``reg_req`` low. The master may raise ``reg_req`` again once
+   ``reg_ack`` is low.
 
 With both domains out of reset, ``reg_ack`` rises at most 12 clk_cfg cycles
 after ``reg_req``. Transfers are performed one at a time in the order of
@@ -338,11 +353,23 @@ In the core domain, cycle 0 of a transfer is the first clk_core cycle in
 which the synchronized request is seen. For a request that reaches the core
 domain while it is in reset, cycle 0 is the first cycle out of reset, which
 ends at the sixth rising edge of ``clk_core`` after ``core_rst_n`` rises (the
-edge that takes the first pair). A transfer that reaches the bands
-passes one register stage on its way to each band and one on its way back,
-so the band's ``cfg_req`` is high in cycle 3 and its ``cfg_ack`` in cycle 5.
-The done signal that the port synchronizes back to ``clk_cfg`` rises in the
-cycle given below.
+edge that takes the first pair).
+
+The port launches a request at the first ``clk_cfg`` edge that samples
+``reg_req``, and only while its synchronizer still shows the core domain out
+of reset. A request that reaches the port once the synchronizer shows the
+reset waits in the port. Its ``reg_ack`` rises at the sixth ``clk_cfg``
+rising edge after the first one at which the core domain is out of reset,
+which it is from the sixth ``clk_core`` rising edge after ``core_rst_n``
+rises. Cycle 0 of its access is then counted from its launch in the
+ordinary way, not from the first cycle out of reset. A launched request
+whose reset has already ended when it reaches the core domain is an
+ordinary transfer, with ``reg_ack`` at the fifth edge.
+
+A transfer that reaches the bands passes one register stage on its way to
+each band and one on its way back, so the band's ``cfg_req`` is high in
+cycle 3 and its ``cfg_ack`` in cycle 5. The done signal that the port
+synchronizes back to ``clk_cfg`` rises in the cycle given below.
 
 .. list-table::
    :header-rows: 1
@@ -360,21 +387,32 @@ The port passes done through two flip-flops and confirms it at the next
 edge. ``reg_ack`` therefore rises at the third ``clk_cfg`` rising edge after
 the first one that samples done high.
 
+An access acts in a cycle when it takes effect at the clk_core edge that ends
+the cycle. A top register access acts in cycle 1, and a band register access
+in cycle 4, the cycle after the band's ``cfg_req``. A W1C write of ``SHORT``
+with ``cfg_req`` in cycle 3 therefore clears a ``SHORT`` event taken at the
+end of cycle 3 and keeps one taken at the end of cycle 4. A status event sets
+its bit at the clk_core edge that takes the pair causing it, which for
+``COLLIDE`` and ``MISALIGN`` is the pair's E13 edge. The time-out sets
+``SHORT`` at the edge that ends the 512th cycle. ``ODD`` and ``DISCARD`` are
+set at the edge at which the write acts, and ``PARTIAL`` at the edge at which
+the commit is applied.
+
 Clock ratio
 ~~~~~~~~~~~
 
 ``clk_cfg`` may run at any frequency up to 100 MHz and at any phase against
 ``clk_core``. At these frequencies done rises before the first ``clk_cfg``
 edge after the port's request, and ``reg_ack`` rises at the fifth
-``clk_cfg`` rising edge after ``reg_req``. It rises at the sixth when
-``reg_req`` rises again in the cycle after ``reg_ack`` falls, because the
-port then still sees done of the previous transfer and launches one cycle
-later. The testbench finds these two counts, and no others, for every
-transfer that no core reset disturbs at each clock in the table below. It
-also checks the edge rule above at each of them, for transfers that wait for
-the core domain to leave reset as well. Where the ratio is not an integer,
-the alignment of the rising edges moves by the given step in every
-``clk_cfg`` cycle and sweeps the whole ``clk_core`` cycle.
+``clk_cfg`` rising edge after ``reg_req`` for every transfer that no reset
+disturbs. This includes back-to-back transfers, in which the master raises
+``reg_req`` again just after the first edge at which it sees ``reg_ack``
+low. The testbench finds this count, and no other, at each clock in the
+table below. It also checks the edge rule above at each of them, for
+transfers that wait for the core domain to leave reset as well. Where the
+ratio is not an integer, the alignment of the rising edges moves by the
+given step in every ``clk_cfg`` cycle and sweeps the whole ``clk_core``
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -386,27 +424,27 @@ the alignment of the rising edges moves by the given step in every
    * - 10.000 ns (100 MHz)
      - 11.25
      - moves 221 ps a cycle
-     - 5 or 6
+     - 5
    * - 10.668 ns (93.7 MHz)
      - 12
      - ``clk_cfg`` 1 ps after ``clk_core``
-     - 5 or 6
+     - 5
    * - 10.668 ns (93.7 MHz)
      - 12
      - ``clk_cfg`` 1 ps before ``clk_core``
-     - 5 or 6
+     - 5
    * - 18.200 ns (54.9 MHz)
      - 20.47
      - moves 420 ps a cycle
-     - 5 or 6
+     - 5
    * - 21.336 ns (46.9 MHz)
      - 24
      - ``clk_cfg`` 1 ps before ``clk_core``
-     - 5 or 6
+     - 5
    * - 25.000 ns (40 MHz)
      - 28.12
      - moves 108 ps a cycle
-     - 5 or 6
+     - 5
 
 Resets
 ------
@@ -423,10 +461,10 @@ that clock running. With ``test_mode`` high, the reset pins act directly.
      - Outcome
    * - ``core_rst_n`` low
      - the core domain resets: open frames, the pipeline, commit state, the
-       stage, the loaded flags, every status bit, the edge-RAM flags and the
-       frame numbers are cleared, bank 0 becomes active, and the ceiling and
-       profile entries become 0xFFF. Table and edge-RAM contents are kept but
-       count as not loaded.
+       stage, the loaded flags, every status bit and the edge-RAM flags are
+       cleared, bank 0 becomes active, and the ceiling and profile entries
+       become 0xFFF. Table, edge-RAM and ``SCRATCH`` contents are kept, and
+       table and edge-RAM contents count as not loaded.
    * - ``core_rst_n`` rising
      - the first pair accepted is the one on ``in_data`` at the sixth rising
        edge of ``clk_core`` after the rise, when the rise meets the
@@ -437,10 +475,13 @@ that clock running. With ``test_mode`` high, the reset pins act directly.
        The core domain is unaffected. A transfer in flight is never
        acknowledged, and is performed once or not at all.
    * - ``cfg_rst_n`` rising
-     - a request raised in the first clk_cfg cycle in which the port is out of
-       reset, or later, is performed exactly once and acknowledged once. The
-       port starts it only after the core domain has finished the transfer in
-       flight, so no old acknowledge answers it.
+     - the port is out of reset from the cycle that starts at the second
+       rising edge of ``clk_cfg`` after the rise, when the rise meets the
+       synchronizer's setup before the first edge (one edge later otherwise).
+       A request raised in that cycle or later is performed once and
+       acknowledged once, and so is a request raised while the port is in
+       reset and held high. The port starts it only after the core domain
+       has finished the transfer in flight, so no old acknowledge answers it.
    * - core reset during a transfer
      - the transfer is performed once the core domain is out of reset, and
        acknowledged after that. The port sees the core domain's reset state
@@ -448,6 +489,8 @@ that clock running. With ``test_mode`` high, the reset pins act directly.
        domain completed just before the reset can still rise up to 3 clk_cfg
        cycles after ``core_rst_n`` falls. Such an access is performed again
        as the core domain leaves reset, so its effect survives the reset.
+       When a register port reset reaches the core domain before the core
+       domain leaves reset, the access may or may not be performed again.
        Table words already written into an SRAM are never cleared.
    * - ``test_mode`` high
      - the reset pins bypass the synchronizers, so the first pair accepted
@@ -490,12 +533,12 @@ Top registers
    * - 0x0004
      - ``SCRATCH``
      - RW
-     - 32 bits, no function
+     - 32 bits, no function and no reset value
    * - 0x0100 + j
      - ``PROFILE_ALL[j]``
      - W
      - profile revision, j < SEGMENTS: writes pending profile entry j of all
-       four bands in one cycle; base: ignored
+       four bands in one cycle; base: ignored; reads 0
    * - 0x1000 to 0x4FFF
      - band b registers
      - see below
@@ -536,12 +579,12 @@ Band registers
    * - 0x00F
      - commit
      - W
-     - written by the top's ``COMMIT`` only
+     - written by the top's ``COMMIT`` only; reads 0
    * - 0x100 + j
      - ``PROFILE[j]``
      - RW
      - profile revision, j < SEGMENTS: bits 11:0, pending entry j; base:
-       reads 0, writes ignored
+       reads 0, writes ignored, also while a commit is pending
    * - 0x400 + k
      - ``COEF[k]``
      - W
@@ -557,6 +600,9 @@ Where requests meet
      - Outcome
    * - table, ceiling or profile write while a commit is pending
      - acknowledged, discarded, ``DISCARD`` set
+   * - table, ceiling or profile write in the cycle in which a pending commit
+       is applied
+     - discarded, ``DISCARD`` set
    * - band ``cfg_req`` for a commit in the cycle before an accepted ``in_sof``
      - the frame opened by that ``in_sof`` uses the new state
    * - band ``cfg_req`` for a commit in the cycle of an accepted ``in_sof`` or later
@@ -574,7 +620,8 @@ Where requests meet
      - discarded, ``ODD`` set
    * - edge-RAM write and read in one cycle
      - write wins, the read is a miss, ``COLLIDE`` set
-   * - W1C write and a new event of the same status bit in one cycle
+   * - W1C write and a new event of the same status bit in the cycle in which
+       the write acts
      - the bit stays set
    * - two register requests
      - never concurrent: the four-phase handshake serializes them
