@@ -59,7 +59,7 @@
       "+test=idle",
       "+test=commit",
       "+test=limiter",
-      "+test=frames",
+      "+test=frames,realign",
       "+test=core_reset,port +cfg_half_ns=5.334 +cfg_phase_ns=0.445",
       "+test=cfg_reset,port +cfg_half_ns=5.334 +cfg_phase_ns=0.443",
       "+test=regs,port",

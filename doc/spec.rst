@@ -152,7 +152,7 @@ Top
      - Function
    * - stitcher
      - ``demb_stitch`` with three ``demb_merge``
-     - pair counters, frame numbers, alignment, edge RAMs, merge, E13 register
+     - pair counters, alignment, written flags, edge RAMs, merge, E13 register
    * - register port
      - ``demb_regport``
      - four-phase port on ``clk_cfg``, level handshake to ``clk_core``
@@ -171,9 +171,13 @@ Top
 
 Each boundary holds the upper band's pairs 0 to 31 in two ``sram_32x46``, one
 for the even bins and one for the odd bins. A 46-bit word carries an 18-bit
-real part, an 18-bit imaginary part and a 10-bit frame tag. The written flags
-are 32 flip-flops a boundary, so a word left from an earlier frame or from
-before a reset is never added.
+real part and an 18-bit imaginary part, and its 10 spare bits are written 0.
+Each boundary has 32 written flags, one for each held pair, which are cleared
+by core reset and at every frame start of the upper band. The alignment flag
+is set when both bands start a frame in the same cycle and cleared when only
+one of them does. The written flags and the alignment flag together tie a held
+pair to the lower band's current frame, so a word left from an earlier frame or
+from before a reset is never added.
 
 The register port's data crosses as held data. The clk_cfg side holds
 address, data and direction in registers while its request is high, and the

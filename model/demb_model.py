@@ -5,7 +5,6 @@ BINS = 1024
 PAIRS = 512
 BANDS = 4
 EDGE_PAIRS = 32
-FRAME_NUMBERS = 1024
 FRAME_TIMEOUT = 512
 BAND_LATENCY = 13
 RESET_STAGES = 5
@@ -319,7 +318,6 @@ class Demb:
     def reset(self):
         self.status = 0
         self.scratch = 0
-        self.frame_number = [0] * BANDS
         self.pair_index = [0] * BANDS
         self.last_start = [None] * BANDS
         self.written = [[False] * EDGE_PAIRS for _ in range(BANDS - 1)]
@@ -425,11 +423,10 @@ class Demb:
         starts = [output.out_sof for output in band_outputs]
         lanes = [lane for output in band_outputs for lane in output.lanes]
 
-        # pair counters and frame numbers
+        # pair counters
         for band in range(BANDS):
             if starts[band]:
                 self.pair_index[band] = 0
-                self.frame_number[band] = (self.frame_number[band] + 1) % FRAME_NUMBERS
                 self.last_start[band] = self.cycle
             elif valid[band]:
                 self.pair_index[band] += 1
@@ -449,15 +446,13 @@ class Demb:
                 if self.wrote[boundary]:
                     self.status |= 2 << boundary
                 elif (self.last_start[lower] == self.last_start[upper]
-                      and self.written[boundary][held]
-                      and self.edge_ram[boundary][held][1] == self.frame_number[lower]):
-                    stored = self.edge_ram[boundary][held][0]
+                      and self.written[boundary][held]):
+                    stored = self.edge_ram[boundary][held]
                     for lane in range(2):
                         lanes[2 * lower + lane] = merge(lanes[2 * lower + lane], stored[lane])
             if writing:
                 pair = self.pair_index[upper]
-                self.edge_ram[boundary][pair] = (band_outputs[upper].lanes,
-                                                 self.frame_number[upper])
+                self.edge_ram[boundary][pair] = band_outputs[upper].lanes
                 self.written[boundary][pair] = True
             self.wrote[boundary] = writing
 

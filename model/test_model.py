@@ -756,14 +756,15 @@ class Top(unittest.TestCase):
         self.assertEqual(self.output_pair(origin, 0, 480)[2], expected)
         self.assertEqual(self.read(model.TOP_STATUS), 0)
 
-    def test_frame_number_mismatch(self):
-        self.drive([0, None, None, None], pairs=5)
+    def test_lone_frame_start(self):
+        self.drive([None, None, 0, None], pairs=1)
         origin = self.drive([0, 0, 0, 0])
-        self.assertEqual(self.output_pair(origin, 0, 500)[2], self.expected_lanes(0, 500))
-        held = self.expected_lanes(2, 20)
-        expected = [model.merge(low, high)
-                    for low, high in zip(self.expected_lanes(1, 500), held)]
-        self.assertEqual(self.output_pair(origin, 1, 500)[2], expected)
+        for band in range(model.BANDS - 1):
+            for pair in (480, 500, 511):
+                held = self.expected_lanes(band + 1, pair - 480)
+                expected = [model.merge(low, high)
+                            for low, high in zip(self.expected_lanes(band, pair), held)]
+                self.assertEqual(self.output_pair(origin, band, pair)[2], expected, (band, pair))
         self.assertEqual(self.read(model.TOP_STATUS), model.STATUS_MISALIGN)
 
     def test_upper_frame_incomplete(self):

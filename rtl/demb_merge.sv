@@ -7,13 +7,11 @@ module demb_merge (
   input  logic [4:0]  read_address,
   input  logic        write_enable,
   input  logic [4:0]  write_address,
-  input  logic [9:0]  write_tag,
   input  logic [71:0] upper_data,
   input  logic        upper_sof,
   input  logic [71:0] lower_data,
   input  logic        lower_valid,
   input  logic        lower_sof,
-  input  logic [9:0]  lower_frame,
   input  logic [9:0]  lower_count,
   output logic [71:0] merged_data,
   output logic        collide
@@ -29,8 +27,6 @@ module demb_merge (
   logic read_lost;
   logic arrival;
   logic hit;
-  logic even_hit;
-  logic odd_hit;
 
   function automatic logic [17:0] add_saturate(input logic [17:0] a, input logic [17:0] b);
     logic [18:0] sum;
@@ -51,7 +47,7 @@ module demb_merge (
     .ce      (ram_enable),
     .we      (write_enable),
     .addr    (ram_address),
-    .wdata   ({write_tag, upper_data[35:0]}),
+    .wdata   ({10'd0, upper_data[35:0]}),
     .rdata   (even_word)
   );
 
@@ -61,7 +57,7 @@ module demb_merge (
     .ce      (ram_enable),
     .we      (write_enable),
     .addr    (ram_address),
-    .wdata   ({write_tag, upper_data[71:36]}),
+    .wdata   ({10'd0, upper_data[71:36]}),
     .rdata   (odd_word)
   );
 
@@ -93,13 +89,11 @@ module demb_merge (
   // as a lost read instead.
   assign arrival = lower_valid & ~lower_sof & (lower_count[9:5] == 5'b01111);
   assign hit = arrival & ~read_lost & written[lower_count[4:0]] & aligned & ~upper_sof;
-  assign even_hit = hit & (even_word[45:36] == lower_frame);
-  assign odd_hit = hit & (odd_word[45:36] == lower_frame);
   assign collide = arrival & read_lost;
 
-  assign merged_data[17:0] = even_hit ? add_saturate(lower_data[17:0], even_word[17:0]) : lower_data[17:0];
-  assign merged_data[35:18] = even_hit ? add_saturate(lower_data[35:18], even_word[35:18]) : lower_data[35:18];
-  assign merged_data[53:36] = odd_hit ? add_saturate(lower_data[53:36], odd_word[17:0]) : lower_data[53:36];
-  assign merged_data[71:54] = odd_hit ? add_saturate(lower_data[71:54], odd_word[35:18]) : lower_data[71:54];
+  assign merged_data[17:0] = hit ? add_saturate(lower_data[17:0], even_word[17:0]) : lower_data[17:0];
+  assign merged_data[35:18] = hit ? add_saturate(lower_data[35:18], even_word[35:18]) : lower_data[35:18];
+  assign merged_data[53:36] = hit ? add_saturate(lower_data[53:36], odd_word[17:0]) : lower_data[53:36];
+  assign merged_data[71:54] = hit ? add_saturate(lower_data[71:54], odd_word[35:18]) : lower_data[71:54];
 
 endmodule

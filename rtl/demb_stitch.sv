@@ -19,9 +19,6 @@ module demb_stitch (
   logic [3:0][9:0] next_count;
   // kept, so that synthesis cannot fold the late select into the carry chain
   (* keep *) logic [3:0][9:0] count_plus_one;
-  logic [3:0][9:0] frame_number;
-  (* keep *) logic [3:0][9:0] frame_plus_one;
-  logic [3:0][9:0] current_frame;
   logic [3:1][4:0] pair_index;
   logic [3:1] edge_pair;
   logic [3:0] lane_valid;
@@ -45,15 +42,13 @@ module demb_stitch (
     .gated_clk   (stitch_clk)
   );
 
-  // pair counts and frame numbers
-  // The increments come from the registers alone, and the band's late
-  // valid and start bits only select: as carry inputs they missed setup by
+  // pair counts
+  // The increment comes from the register alone, and the band's late valid
+  // and start bits only select, because as carry inputs they missed setup by
   // 194 ps at the slow corner behind the band's clock-to-output.
   for (genvar b = 0; b < 4; b++) begin : band
     assign count_plus_one[b] = pair_count[b] + 10'd1;
-    assign frame_plus_one[b] = frame_number[b] + 10'd1;
     assign next_count[b] = frame_start[b] ? 10'd1 : (band_valid[b] ? count_plus_one[b] : pair_count[b]);
-    assign current_frame[b] = frame_start[b] ? frame_plus_one[b] : frame_number[b];
   end
 
   // upper bands' pairs 0 to 31
@@ -63,13 +58,10 @@ module demb_stitch (
   end
 
   always_ff @(posedge stitch_clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pair_count <= '0;
-      frame_number <= '0;
-    end else begin
+    else
       pair_count <= next_count;
-      frame_number <= current_frame;
-    end
   end
 
   // boundaries
@@ -89,13 +81,11 @@ module demb_stitch (
     .read_address  (next_count[0][4:0]),
     .write_enable  (write_enable[0]),
     .write_address (pair_index[1]),
-    .write_tag     (current_frame[1]),
     .upper_data    (band_data[143:72]),
     .upper_sof     (frame_start[1]),
     .lower_data    (band_data[71:0]),
     .lower_valid   (band_valid[0]),
     .lower_sof     (frame_start[0]),
-    .lower_frame   (frame_number[0]),
     .lower_count   (pair_count[0]),
     .merged_data   (lane_data[0]),
     .collide       (collide[0])
@@ -110,13 +100,11 @@ module demb_stitch (
     .read_address  (next_count[1][4:0]),
     .write_enable  (write_enable[1]),
     .write_address (pair_index[2]),
-    .write_tag     (current_frame[2]),
     .upper_data    (band_data[215:144]),
     .upper_sof     (frame_start[2]),
     .lower_data    (band_data[143:72]),
     .lower_valid   (band_valid[1]),
     .lower_sof     (frame_start[1]),
-    .lower_frame   (frame_number[1]),
     .lower_count   (pair_count[1]),
     .merged_data   (lane_data[1]),
     .collide       (collide[1])
@@ -131,13 +119,11 @@ module demb_stitch (
     .read_address  (next_count[2][4:0]),
     .write_enable  (write_enable[2]),
     .write_address (pair_index[3]),
-    .write_tag     (current_frame[3]),
     .upper_data    (band_data[287:216]),
     .upper_sof     (frame_start[3]),
     .lower_data    (band_data[215:144]),
     .lower_valid   (band_valid[2]),
     .lower_sof     (frame_start[2]),
-    .lower_frame   (frame_number[2]),
     .lower_count   (pair_count[2]),
     .merged_data   (lane_data[2]),
     .collide       (collide[2])

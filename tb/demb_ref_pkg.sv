@@ -102,14 +102,12 @@ package demb_ref_pkg;
     int pair [4];
     int gap [4];
     int quiet [4];
-    int frames [4];
     longint start [4];
     longint unsigned table_sum [4];
     longint unsigned flag_sum [4];
 
     logic [35:0] edge_even [3][32];
     logic [35:0] edge_odd [3][32];
-    logic [9:0] edge_tag [3][32];
     bit edge_flag [3][32];
     logic [3:0] status;
     logic [3:0] status_event [RING];
@@ -143,7 +141,6 @@ package demb_ref_pkg;
         for (int j = 0; j < 32; j++) begin
           edge_even[k][j] = '0;
           edge_odd[k][j] = '0;
-          edge_tag[k][j] = '0;
         end
       for (int b = 0; b < 4; b++)
         table_sum[b] = 0;
@@ -185,7 +182,6 @@ package demb_ref_pkg;
         pair[b] = 0;
         gap[b] = 0;
         quiet[b] = 3;
-        frames[b] = 0;
         start[b] = -1;
       end
       for (int k = 0; k < 3; k++)
@@ -425,7 +421,6 @@ package demb_ref_pkg;
               apply_commit(b);
             open[b] = 1;
             pair[b] = 0;
-            frames[b] = (frames[b] + 1) % 1024;
             start[b] = t;
             began[b] = 1;
             began_bits[b] = 1'b1;
@@ -478,14 +473,13 @@ package demb_ref_pkg;
         if (wrote) begin
           edge_even[k][p[up]] = lane[up][0];
           edge_odd[k][p[up]] = lane[up][1];
-          edge_tag[k][p[up]] = 10'(frames[up]);
           edge_flag[k][p[up]] = 1;
         end
         if (got[k] && p[k] >= 480) begin
           j = p[k] - 480;
           if (wrote) begin
             event_bits[1 + k] = 1'b1;
-          end else if (start[k] == start[up] && edge_flag[k][j] && edge_tag[k][j] == 10'(frames[k])) begin
+          end else if (start[k] == start[up] && edge_flag[k][j]) begin
             lane[k][0] = merge(lane[k][0], edge_even[k][j]);
             lane[k][1] = merge(lane[k][1], edge_odd[k][j]);
           end
@@ -519,7 +513,7 @@ package demb_ref_pkg;
         h = mix64(h ^ {32'(loaded[b]), 20'(active[b]), 12'(pending[b])});
         h = mix64(h ^ {ceiling_pending[b], ceiling_live[b], 8'(stage_valid[b]), 32'(stage_index[b])});
         h = mix64(h ^ {stage_value[b], 27'(band_status[b]), 5'(open[b])});
-        h = mix64(h ^ {16'(pair[b]), 16'(gap[b]), 16'(quiet[b]), 16'(frames[b])});
+        h = mix64(h ^ {16'(pair[b]), 16'(gap[b]), 32'(quiet[b])});
         h = mix64(h ^ 64'(start[b]));
         h = mix64(h ^ table_sum[b]);
         h = mix64(h ^ flag_sum[b]);
@@ -529,7 +523,7 @@ package demb_ref_pkg;
       end
       for (int k = 0; k < 3; k++)
         for (int j = 0; j < 32; j++) begin
-          h = mix64(h ^ {28'(edge_even[k][j]), 35'(edge_tag[k][j]), edge_flag[k][j]});
+          h = mix64(h ^ {63'(edge_even[k][j][27:0]), edge_flag[k][j]});
           h = mix64(h ^ 64'(edge_odd[k][j]) ^ 64'(edge_even[k][j] >> 28));
         end
       h = mix64(h ^ {scratch, 28'(scratch_mode), status});

@@ -455,6 +455,29 @@ module demb_tb;
     fail("output mismatch");
   endfunction
 
+  // Merged words that a test works out apart from the reference states,
+  // so that a stitching rule the model shares with the RTL cannot hide.
+  typedef struct {
+    longint at;
+    int lane;
+    int pair;
+    logic [35:0] value;
+  } sum_t;
+
+  sum_t sums [$];
+
+  function automatic void check_sums();
+    logic [35:0] seen;
+    while (sums.size() != 0 && sums[0].at <= step) begin
+      seen = out_data[36 * sums[0].lane +: 36];
+      if (sums[0].at == step && seen !== sums[0].value)
+        fail($sformatf("lane %0d (band %0d pair %0d): out_data re %0d im %0d, expected the boundary's sum re %0d im %0d",
+                       sums[0].lane, sums[0].lane / 2, sums[0].pair, $signed(seen[17:0]), $signed(seen[35:18]),
+                       $signed(sums[0].value[17:0]), $signed(sums[0].value[35:18])));
+      void'(sums.pop_front());
+    end
+  endfunction
+
   function automatic void observe();
     demb_ref keep [$];
     if (step < check_from)
@@ -467,6 +490,7 @@ module demb_tb;
                          l, out_data[36 * l +: 36], l / 2, step - fall_step));
       return;
     end
+    check_sums();
     if (states.size() == 1) begin
       if (!states[0].agrees(step, out_data, out_valid, out_sof))
         report_mismatch(states[0]);
@@ -1160,12 +1184,10 @@ module demb_tb;
     read_all();
     sync_regs();
 
-    // frame numbers past 512, then a tag that comes round again
-    // Two full frames 512 frame starts apart merge with bit 9 of the frame
-    // number clear in one and set in the other. One-pair frames step the
-    // numbers in between. 1,024 frames after the second the tag repeats while
-    // band 1 stops after pair 9, so its held pairs 10 to 31 carry the right
-    // tag but are older than the frame and must not be added.
+    // full frames between runs of one-pair frames
+    // Band 1 stops after pair 9 in the last frame, 1,024 frame starts after
+    // the full frame before it, so its held pairs 10 to 31 are older than
+    // the frame and must not be added.
     at = stimulus.plan_frames(0, 1, BINS_RANDOM);
     for (int frame = 1; frame < 512; frame++) begin
       for (int b = 0; b < 4; b++)
@@ -1231,6 +1253,60 @@ module demb_tb;
     wr(STATUS, 32'hF);
     for (int b = 0; b < 4; b++)
       wr(band_addr(b, BSTATUS), 32'h1F);
+    sync_regs();
+  endtask
+
+  // lone frame start
+
+  // Band 2 starts a one-pair frame on its own between aligned frames. Every
+  // boundary must add its held pairs again from the next aligned frame on.
+  task automatic test_realign();
+    sum_t planned [$];
+    sum_t entry;
+    longint base;
+    int cycle;
+    logic [31:0] lower, upper;
+
+    load_all(COEF_RANDOM);
+    set_ceilings(12'hFFF, 12'hFFF, 12'hFFF, 12'hFFF);
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+
+    void'(stimulus.plan_frames(0, 1, BINS_RANDOM));
+    stimulus.plan_pair(520, 2, 0, 1'b1, stimulus.bin_pair(BINS_RANDOM));
+    void'(stimulus.plan_frames(530, 2, BINS_RANDOM));
+
+    // sums of both aligned frames from the bins and the live tables
+    for (int frame = 530; frame <= 1042; frame += 512)
+      for (int j = 0; j < 32; j++) begin
+        cycle = frame + 480 + j;
+        for (int k = 0; k < 3; k++)
+          for (int h = 0; h < 2; h++) begin
+            lower = stimulus.plan[cycle].data[64 * k + 32 * h +: 32];
+            upper = stimulus.plan[frame + j].data[64 * (k + 1) + 32 * h +: 32];
+            entry.at = cycle + LATENCY;
+            entry.lane = 2 * k + h;
+            entry.pair = 480 + j;
+            entry.value = merge(states[0].lane_result(k, 480 + j, h, lower), states[0].lane_result(k + 1, j, h, upper));
+            planned.push_back(entry);
+          end
+      end
+
+    base = plan_go();
+    foreach (planned[i]) begin
+      planned[i].at += base;
+      sums.push_back(planned[i]);
+    end
+    drain();
+    if (sums.size() != 0)
+      fail($sformatf("%0d merged words were never checked", sums.size()));
+
+    read_all();
+    wr(STATUS, 32'h1);
+    for (int b = 0; b < 4; b++)
+      wr(band_addr(b, BSTATUS), 32'h1F);
+    rd(STATUS);
     sync_regs();
   endtask
 
@@ -2027,6 +2103,7 @@ module demb_tb;
         "commit": test_commit();
         "limiter": test_limiter();
         "frames": test_frames();
+        "realign": test_realign();
         "core_reset": test_core_reset();
         "replay": test_replay();
         "cfg_reset": test_cfg_reset();
