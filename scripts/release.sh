@@ -4,9 +4,10 @@
 # `make signoff` for both revisions from this checkout. The profile starts
 # from the base's floorplan databases (band and top), so the base's band is
 # floorplanned first; then the two revisions run side by side, the profile
-# waiting at each level for the base database that it reads: the base top's
-# floorplan before its own top, and the base top's final database, which
-# its frozen checks compare against, before its sign-off. The two
+# waiting at each level for the base database that it reads: the base
+# band's final database, which its band's frozen check compares against,
+# before that sign-off run, the base top's floorplan before its own top,
+# and the base top's final database before its own sign-off. The two
 # sign-off phases run one after the other: each runs the top's sign-off and
 # four own checks at once, and both together ran the machine out of memory.
 # Each revision's log is build/release/REVISION.log; the summary lists every
@@ -42,6 +43,7 @@ fi
 # the band's sign-off runs while its top is laid out
 base() {
   make band-route THREADS=$threads || return 1
+  touch $out/band-final.done
   make build/signoff/band-base/report.json THREADS=$threads &
   local band=$!
   make demb THREADS=$threads || return 1
@@ -57,6 +59,7 @@ base() {
 
 profile() {
   make VARIANT=profile band-route THREADS=$threads || return 1
+  await band-final || return 1
   make VARIANT=profile build/signoff/band-profile/report.json THREADS=$threads &
   local band=$!
   await top-floorplan || return 1
