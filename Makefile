@@ -325,7 +325,7 @@ check-levels: $(band_BUILD)/6_final.odb $(demb_BUILD)/6_final.odb
 
 check-levels-fault: $(band_BUILD)/3_3_place_dp.odb $(demb_BUILD)/2_floorplan.odb
 	@mkdir -p build/checks/$(VARIANT)
-	@sed 's/^SLVT_MAX_PCT = .*/SLVT_MAX_PCT = 10/' flow/settings.mk > build/checks/$(VARIANT)/settings_fault.mk
+	@sed 's/^SLVT_MAX_PCT = .*/SLVT_MAX_PCT = 1/' flow/settings.mk > build/checks/$(VARIANT)/settings_fault.mk
 	@for fault in "utilization|$(band_BUILD)/3_3_place_dp.odb --util-target 75" \
 		"slvt share|$(band_BUILD)/3_3_place_dp.odb --settings build/checks/$(VARIANT)/settings_fault.mk" \
 		"channel|$(demb_BUILD)/2_floorplan.odb --channel-max 10" \

@@ -186,3 +186,19 @@ demb-profile-7,demb,profile,cts,0.0,0.0,15.0,,,1257.3,5.5
 demb-profile-7,demb,profile,grt,-2.2,-3.6,8.8,0,,1266.6,5.5
 demb-profile-7,demb,profile,eco_extracted,0.0,0.0,2.5,,0,1266.6,5.5
 demb-profile-7,demb,profile,final,0.0,0.0,10.8,0,0,1272.1,5.5
+band-base-24,band,base,cts,0.0,0.0,14.5,,,4268.6,50.5
+band-base-24,band,base,grt,0.0,0.0,14.6,0,,4296.5,50.8
+band-base-24,band,base,eco_extracted,-20.6,-1730.4,6.3,,0,4296.5,50.8
+band-base-24,band,base,final,0.0,0.0,9.8,0,0,4306.2,50.9
+band-profile-10,band,profile,cts,0.0,0.0,14.0,,,4544.9,53.7
+band-profile-10,band,profile,grt,-27.6,-110.3,12.9,0,,4571.9,54.1
+band-profile-10,band,profile,eco_extracted,-68.3,-233.9,7.2,,0,4571.9,54.1
+band-profile-10,band,profile,final,0.0,0.0,9.1,0,0,4591.2,54.3
+demb-base-26,demb,base,cts,-42.3,-511.1,15.0,,,1154.0,5.0
+demb-base-26,demb,base,grt,-51.2,-3315.7,5.9,0,,1160.7,5.1
+demb-base-26,demb,base,eco_extracted,-54.3,-2991.8,-1.2,,0,1160.7,5.1
+demb-base-26,demb,base,final,-17.8,-17.8,9.3,0,0,1162.7,5.1
+demb-profile-9,demb,profile,cts,0.0,0.0,15.0,,,1159.7,5.1
+demb-profile-9,demb,profile,grt,-24.8,-1387.7,10.3,0,,1157.0,5.0
+demb-profile-9,demb,profile,eco_extracted,-41.2,-1601.0,0.4,,0,1157.0,5.0
+demb-profile-9,demb,profile,final,0.0,0.0,12.9,0,0,1159.0,5.1
