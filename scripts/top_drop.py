@@ -45,7 +45,7 @@ def fail(message):
 def merge(into, found):
     for key, value in found.items():
         if isinstance(value, dict):
-            into.setdefault(key, {}).update(value)
+            merge(into.setdefault(key, {}), value)
         else:
             into[key] = value
 
