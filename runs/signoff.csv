@@ -43,19 +43,20 @@ demb-base,bench_frames_start_ns,288538
 demb-base,bench_idle_end_ns,291677
 demb-base,bench_idle_start_ns,289009
 demb-base,bench_latency_cycles,14
-demb-base,cell_area_um2,1055.2
+demb-base,cell_area_um2,969.934
+demb-base,cell_power_mw,3.98997
 demb-base,core_area_um2,70394.6
 demb-base,die_area_um2,71593.6
 demb-base,excepted_endpoints,348
 demb-base,exceptions,16
-demb-base,hold_slack_ns,0.011606
+demb-base,hold_slack_ns,0.012556
 demb-base,max_delays_ns,10.889
 demb-base,period_ns,0.889
-demb-base,power_mw,192.785
-demb-base,setup_slack_ns,0.00864
-demb-base,synth_cells,5518
-demb-base,timed_endpoints,6476
-demb-base,wire_length_um,122717
+demb-base,power_mw,192.053
+demb-base,setup_slack_ns,-0.017796
+demb-base,synth_cells,5322
+demb-base,timed_endpoints,6212
+demb-base,wire_length_um,119556
 demb-profile,bench_bins_per_cycle,8
 demb-profile,bench_frames_end_ns,293106
 demb-profile,bench_frames_start_ns,288538

@@ -14,12 +14,11 @@ position.
 
 ![routed band](doc/images/band_routed.png)
 
-The routed base band of release 1.1, 2c8de18 (band-base-20, 153.36 x
-76.68 um, `flow/picture.py`
-on the release run's database): the four 256x64 table SRAMs along the north
+The routed base band of run realign-1 (band-base-24, 41af149, 153.36 x
+76.68 um, `flow/picture.py` on that run's database): the four 256x64 table SRAMs along the north
 edge, the logic below, the inputs on the west edge and the outputs, clock
 and configuration pins on the east edge. Flops are blue, buffers green,
-clock gates red, and the 36 spare clusters orange. The routed top, with its
+clock gates red, and the 36 spare clusters orange. The routed top of release 1.1, with its
 nine spare clusters along the south and east edges (demb-base-23), is in
 `doc/images/demb_routed.png`.
 
@@ -32,83 +31,72 @@ nine spare clusters along the south and east edges (demb-base-23), is in
 
 ## Status
 
-Release 1.1 is commit 2c8de18. One `make release THREADS=8` of it ran from
-a fresh clone with an empty build folder and an empty home folder, from
-03:58 to 10:17 UTC on 25 December (6 h 19 min; `runs/release-1.1.rst`,
-section Third run), and every level and own check ended clean. It holds both revisions with spare cells at both levels, a hold ECO
-that routes only the nets it changes (in rounds, each in a fresh router
-session), and the metal-only ECO stage. The final databases of all four levels
-equal those of the development runs of 4377f6d byte for byte (`cmp`). Two earlier
-release runs, of 8fc76bf and 1576582, did not finish both revisions; they
-stay in the same record.
+The design is not signed off. The current layout of both levels in both
+revisions is that of run realign-1 (`runs/realign-1.rst`): one `make
+release THREADS=8` in a fresh clone, started from 41af149 and brought
+forward to 8257a01 before the tops were synthesized, with the stitcher
+that merges on its written and alignment flags alone and the band's
+output hold budget of -70 ps (`out_data`) and -55 ps (`out_valid`,
+`out_sof`).
 
 | Level and revision | Run | Sign-off verdict | Commit |
 |---|---|---|---|
-| band, base | band-base-20 | **SIGNOFF PASS**, 28 checks; `--release` passes (28 checks) | 2c8de18 |
-| band, profile | band-profile-6 | **SIGNOFF PASS**, 29 checks, `[frozen]` against band-base-20 (ports, pins, pin order, outline); `--release` passes (29 checks) | 2c8de18 |
-| top, base | demb-base-23 | **SIGNOFF OPEN**, 28 checks pass, `levels` among them; only the drop is open, with a 'tool:' reason (see Open items) | 2c8de18 |
-| top, profile | demb-profile-6 | **SIGNOFF OPEN**, 29 checks pass, `levels` and `[frozen]` (against demb-base-23: ports, pins, pin order, outline) among them; only the drop is open, with the same 'tool:' reason | 2c8de18 |
+| band, base | band-base-24 | **SIGNOFF OPEN**, 27 checks pass; open: the power goal (19.331 mW, bound 19.09 mW) | 41af149 |
+| band, profile | band-profile-10 | **SIGNOFF OPEN**, 28 checks pass, `[frozen]` against band-base-24 among them; open: the power goal (19.499 mW, bound 19.20 mW) | 41af149 |
+| top, base | demb-base-26 | **SIGNOFF FAIL** in the release run, 24 checks pass; failed: `slack` (setup -17.8 ps at the stitcher's root gate enable), `clocks` (port skew 67.4 ps and clock pin slew 79.7 ps, one pin each), `record`; open: `ir` (the 'tool:' drop row), `levels` (its band is OPEN). Run again with `--record` once the misses were on the pending list: **SIGNOFF OPEN**, 24 checks pass; open: `ir`, `slack`, `clocks`, `levels` | 8257a01 |
+| top, profile | demb-profile-9 | **SIGNOFF FAIL**, 25 checks pass, `[frozen]` against demb-base-26 among them; failed: `electrical` (one pin at 382.2 ps against 320 ps), `clocks` (port skew 57.4 ps and clock pin slew 60.3 ps, one pin each), `record`; open: `ir`, `levels`. Its misses were put on the pending list after the run had read it | 8257a01 |
 
-The counts are one lower than in a development checkout, since the lock
-check is not applicable in a clone with no folder beside it. The tops are
-not signed off: SIGNOFF OPEN is not SIGNOFF PASS, and their one open item
-is the sign-off command's drop analysis of a hardened block (row 'tool:' in
-`signoff/pending`), for which `make top-drop` stands in. `signoff run
---release` was therefore not run on the tops.
+The misses of demb-base-26 are on the pending list with their figures and
+causes (`signoff/pending`); the setup miss needs a budget of its own for
+the band's `out_valid` and a new band layout (see Open items). The power
+goal of both bands was missed by three attempts (`runs/power-3.rst`,
+`runs/power-4.rst` and realign-1) and stands on the pending list with its
+best figure. `make signoff` fails when either level's verdict is SIGNOFF
+FAIL or an own check fails, so these runs end with failures.
 
-Release 1.2 (full-load power recovery) is in progress and not released.
-Its first full run, of 48bb23d (`runs/power-3.rst`), kept every sign-off
-check of both bands passing but for the new power goal and the recorded
-figures of 1.1: band base 19.832 mW of standard cells (-6.5% against 1.1,
-bound 19.09 mW), band profile 19.762 mW (-7.4%, bound 19.20 mW), top base
-4.588 mW (-3.2%, bound 4.26 mW) and top profile 4.530 mW (-8.5%, bound
-4.45 mW); only `--only power,goals` was run on the tops. The second, of
-8e7ce64 (`runs/power-4.rst`: the tree builder's delay chains from BUFx4,
-the scan chains ordered again by clock arrival after the tree), brought the
-top base under its bound at 4.178 mW (-11.8%, demb-base-25) and the top
-profile to 4.4715 mW (-9.7%, demb-profile-8, 0.02 mW over its bound of
-4.45 mW), while the bands stayed over theirs: band
-base 19.574 mW (-7.7%, band-base-22) and band profile 19.570 mW (-8.3%,
-band-profile-8), each failing sign-off on that goal alone. The third
-attempt (84dfe0b: the band's leaves of up to 30 sinks within 40 um, the tree
-builder's buffers at most 100 um apart) is judged at the tree step only so
-far (19.508 to 19.321 mW there). The levers and what each gave are in
-`runs/power-1.rst` to `runs/power-4.rst`; the own checks and the metal-only
-cases were not run on the databases of either attempt.
+Release 1.1 (2c8de18, `runs/release-1.1.rst`) is the last release. Its
+bands passed sign-off and its tops ended SIGNOFF OPEN on the drop's 'tool:'
+row alone. Release 1.2 (full-load power recovery) was not released: its
+three attempts are recorded in `runs/power-3.rst`, `runs/power-4.rst` and
+`runs/realign-1.rst`, and only the tops met the goal (demb-base-26:
+3.990 mW against 4.26 mW).
 
-RTL freeze was declared at commit ae08d43. Two RTL changes followed, each
+RTL freeze was declared at commit ae08d43. Three RTL changes followed, each
 with its reason from a report: 731385b (the stitcher's band valid and start
-bits select precomputed increments) and 0c74569 (a register stage per band
+bits select precomputed increments), 0c74569 (a register stage per band
 on the configuration bus, since the north band's return missed setup by
-21.4 ps on demb-base-14).
+21.4 ps on demb-base-14) and 8257a01 (the stitcher adds without frame
+tags, since a lone frame start of one band stopped two boundaries from
+adding for up to 1,023 frames; bench test `realign`).
 
 ## Targets and results
 
-Figures of release 1.1 (the release run of 2c8de18).
+Figures of run realign-1 (`runs/realign-1.rst`).
 
 | Target | Limit | base | profile | Run |
 |---|---|---|---|---|
-| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench in the sign-off runs of band-base-20 and band-profile-6 |
+| latency at the ports, bins outside the overlaps | at most 14 cycles | 14 | 14 | bench in the sign-off runs of band-base-24 and band-profile-10 |
 | throughput, input bins per cycle | 8 | 8 | 8 | the same |
-| band setup and hold, sign-off, SS and FF | 0 ps | +2.8 ps (`in_sof` to `u_input.next_pair[7]`), +13.2 ps | +34.1, +13.6 ps | band-base-20, band-profile-6 |
-| band port skew at SS | at most 44.45 ps | 29.2 ps | 17.1 ps | the same |
-| band clock pin slew at TT | at most 60 ps | 47.3 ps | 49.9 ps | the same |
-| band static drop, worst net | at most 0.8% (5.6 mV at 0.7 V) | 0.354% | 0.325% | the same |
-| band insertion at SS | about 300 ps | 257.2 to 310.3 ps | 266.9 to 315.2 ps | the same (final report) |
-| band utilization, routed | base 51%, profile about 55% | 51.2% | 54.8% | the same (`make outline`) |
-| band and top full-load power | | 42.78 mW, 192.80 mW | 42.90 mW, 193.02 mW | band-base-20, band-profile-6, demb-base-23, demb-profile-6 |
-| standard-cell full-load power (`cell_power_mw`) | at least 10% below 1.1: band 19.09 (base) and 19.20 mW (profile), top 4.26 and 4.45 mW | 1.1: band 21.217 mW, top 4.738 mW; first 1.2 run (48bb23d): band 19.832 mW, top 4.588 mW, both over the bound; second (8e7ce64): band 19.574 mW, over, top 4.178 mW, under | 1.1: band 21.334 mW, top 4.953 mW; first 1.2 run: band 19.762 mW, top 4.530 mW, both over the bound; second: band 19.570 mW, over, top 4.4715 mW, over | release runs; band-base-21, band-profile-7, demb-base-24, demb-profile-7 (`runs/power-3.rst`); band-base-22, band-profile-8, demb-base-25, demb-profile-8 (`runs/power-4.rst`) |
-| band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | band-base-20, band-profile-6 |
-| top setup and hold, sign-off | 0 ps | +12.6 ps (`u_band2/out_sof` to `u_stitch/out_data[181]`), +11.3 ps | +4.7 ps (`u_stitch/u_merge2.u_edge_odd.u_ram/rd_out[1]` to `u_stitch/out_data[183]`), +13.0 ps | demb-base-23, demb-profile-6 |
-| top port skew at SS, func and shift | 44.45 ps in func, 0.5 ns in shift | 27.0 ps, 45.9 ps | 36.0 ps, 50.2 ps | the same |
-| top clock pin slew at TT | at most 60 ps | 26.4 ps (`u_stitch/out_data[276]`) | 31.3 ps (`u_stitch/u_merge0.lower_count[2]`) | the same |
-| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | 1.391% in sign-off's analysis (reason 'tool:'); 0.031% in `make top-drop` | the same |
-| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | the same |
-| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 -8.5 and -1.2 ps, band 1 +0.5 and +0.4 ps, band 2 -0.6 and +3.5 ps, band 3 -5.5 and -6.3 ps | band 0 +0.8 and +3.7 ps, band 1 +5.8 and +2.0 ps, band 2 +5.7 and +5.8 ps, band 3 +3.7 and -1.5 ps | demb-base-23, demb-profile-6 (`6_final_clock.rpt`) |
-| flat timing, func and shift, SS and FF | 0 ps | func setup +0.2 ps (SS), hold +12.6 ps (FF); shift hold +15.3 ps (FF) | func setup +3.1 ps (SS), hold +8.1 ps (FF); shift hold +14.4 ps (FF) | `make flat-timing` in the release run |
-| idle cell power against full load | under 15% | band 2.8%, top with its bands 4.1% | band 3.1%, top with its bands 4.5% | `make idle-power` in the release run |
-| bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (band); top 100%, 100% | sign-off runs above |
-| mutants caught, all and control | 26 of 30, 14 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | sign-off runs above |
+| band setup and hold, sign-off, SS and FF | 0 ps | +6.9 ps, +13.4 ps | +14.5 ps, +9.1 ps | band-base-24, band-profile-10 |
+| band output hold budget | `out_data` -70 ps, `out_valid` and `out_sof` -55 ps (budget notes) | met (sign-off timing passes) | met | the same |
+| band port skew at SS | at most 44.45 ps | 41.0 ps | 21.2 ps | the same |
+| band clock pin slew at TT | at most 60 ps | 50.6 ps | 52.9 ps | the same |
+| band static drop, worst net | at most 0.8% (5.6 mV at 0.7 V) | 0.249% | 0.321% | the same |
+| band insertion at SS | about 300 ps | 274.7 to 341.3 ps | 273.7 to 313.9 ps | the same (final report) |
+| band utilization, routed | base 51%, profile about 55% | 50.9% | 54.3% | the same (flow final report; `make outline` and `check-levels` on the base) |
+| band and top full-load power | | 40.89 mW, 192.05 mW | 41.06 mW, 192.04 mW | band-base-24, band-profile-10, demb-base-26, demb-profile-9 |
+| standard-cell full-load power (`cell_power_mw`), at least 10% below 1.1 | band 19.09 (base) and 19.20 mW (profile), top 4.26 and 4.45 mW | band 19.331 mW (-8.9%), missed; top 3.990 mW (-15.8%), met | band 19.499 mW (-8.6%), missed; top 3.980 mW (-19.6%), met | the same; earlier attempts in `runs/power-3.rst` and `runs/power-4.rst` |
+| band outline | 11,750 to 11,760 um2 | 11,760 um2 | 11,760 um2 (frozen) | band-base-24, band-profile-10 |
+| top setup and hold, sign-off | 0 ps | **-17.8 ps** (`u_band3/out_valid` to `u_stitch/u_stitch_gate.u_icg/ENA`), +12.6 ps | +6.4 ps, +11.1 ps | demb-base-26, demb-profile-9 |
+| top port skew at SS, func | 44.45 ps | **67.4 ps** (`u_regs/u_cfg_reset_sync.meta`) | **57.4 ps** (`u_rst/u_core_sync.meta`) | the same |
+| top clock pin slew at TT | at most 60 ps | **79.7 ps** (`u_cfg_stage3/band_addr[4]`) | **60.3 ps** (`u_cfg_stage3/band_addr[4]`) | the same |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% VDD in sign-off's analysis (reason 'tool:'); VSS passes; `make top-drop` VDD 0.708%, VSS 0.723% | 1.391% VDD in sign-off's analysis (reason 'tool:'); `make top-drop` VDD 0.708%, VSS 0.723% | the same |
+| top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-26 (`check-levels`) |
+| top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 +2.9 and -4.1 ps, band 1 +3.9 and +2.9 ps, band 2 -6.4 and -5.3 ps, band 3 -4.4 and -13.9 ps | band 0 -8.0 and -9.5 ps, band 1 -5.1 and -4.2 ps, band 2 -0.1 and -4.5 ps, band 3 -1.9 and -10.2 ps | demb-base-26, demb-profile-9 (`6_final_clock.rpt`) |
+| flat timing, func and shift, SS and FF | 0 ps | **func setup -26.1 ps (SS)**, the same enable path; hold +38.1 ps at SS; the other corners and shift were not reported after the miss | **func setup -4.6 ps (SS)**; hold +30.7 ps at SS; the other corners and shift were not run after the miss | `make flat-timing` in realign-1 |
+| idle cell power against full load | under 15% | band 2.4%, top with its bands 3.2% | band 3.0%, top with its bands 3.7% | `make idle-power` in realign-1 |
+| bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off runs above |
+| mutants caught, all and control | 26 of 30, 14 of 20 | band 29 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | sign-off runs above |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
 | replay proof, `demb_regs` alone under the register port's handshake | passes | passes by k-induction at depth 8, and the miter with the `demb_regs.sv:105` mutant passes; without the hold rule it fails | | `make proof`, `formal/run_replay.sh` |
 
@@ -116,19 +104,23 @@ The figures come from the runs named; `runs/table.csv` holds every run's
 stage, slack, overflow and area, `runs/signoff.csv` the recorded sign-off
 figures, and `runs/*.rst` the runs that decided something (the band's clock
 plan in band-base-14 and band-base-15, the top's stage and ECO in
-demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, the band's input budgets in the flow's report against sign-off in input-budget-1, the releases in release-1.0 and release-1.1, and the power recovery in power-1 to power-4).
+demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's ECO route in band-profile-3, the band's input budgets in the flow's report against sign-off in input-budget-1, the releases in release-1.0 and release-1.1, the power recovery in power-1 to power-4, and the stitcher and band budget layout in realign-1).
 
 ## Open items
 
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
-| top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2% | reason 'tool:' in `signoff/pending`: the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` (the same solver with the current spread over the via arrays) reads 0.031% and stands in; the top's own cells read at most 0.73% in sign-off's analysis. The tops therefore end SIGNOFF OPEN and not PASS, and `signoff run --release` was not run on them. Tried again in release 1.1 with signoff 1.6d: the same 1.391% |
-| clock pin slew at TT, both levels | release 1.1: band 47.3 ps (base) and 49.9 ps (profile), top 26.4 ps and 31.3 ps; limit 60 ps | the first release run of 8fc76bf failed it at the profile top (66.4 ps at `u_cfg_stage1/band_we`): the tree step's trim split an overloaded leaf by distance from its driver, so a register 96 um from the rest of its half hung behind a buffer at the half's centroid through a 72 um wire, and nothing measured the leaves after that last split. 1576582 splits by place (two-means) and measures again after the last round (`runs/clock-trim-1.rst`). Not changed: on the routed profile top the long wire now ends at `u_cfg_stage1/band_we`'s own buffer's input (71.4 ps at SS, not a clock pin, so no limit applies), and the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (the trim's placement estimate reads 14.4 ps there) |
-| the band's setup margin on its input ports | +2.8 ps in sign-off (band-base-20); -16.3 ps in the flow's own final report | the worst path is `in_sof` to `u_input.next_pair[7]`; the flow's final report reads a total of -71.1 ps over eight endpoints where sign-off passes them. Cause of the 19.1 ps between the two (`runs/input-budget-1.rst`): the port budgets count from the one reference pin that `at_mean_arrival` names, and in the flow's session with both corners loaded that pin fits the fast corner and arrives 39.8 ps after the mean at SS (319.4 ps against sign-off's pin at 300.3 ps); the data path and capture are the same. The flow therefore repairs inputs at SS to budgets tighter than sign-off's and outputs to looser ones; sign-off's +2.8 ps is the margin. Flat timing of the base revision passes func setup by +0.2 ps at SS Since 7a7428b the flow's sessions count each `-max` budget from the pin nearest the slow corner's mean, 12 ps tighter, and each `-min` budget from the pin nearest the fast corner's (`flow/budgets.tcl`): band-base-21's final report then read +4.6 ps at SS, as its sign-off did (`runs/power-2.rst`, `runs/power-3.rst`) |
+| top setup, base revision | -17.8 ps at SS, one endpoint (demb-base-26); flat timing -26.1 ps on the same path | `u_band3/out_valid` to the enable of the stitcher's root gate (`u_stitch/u_stitch_gate.u_icg/ENA`). The gate is clocked at the root of the top's tree (349 ps at SS, the top's registers at 597 ps), so its enable needs `out_valid` about 290 ps earlier than the band's 360 ps output budget, which counts from the band's mean, assumes; band-base-24 launches it from a late leaf (364 ps against a mean of 298 ps) through RVT cells, inside its budget by 92.9 ps. A budget of its own for `out_valid` (about 400 ps) and a new band layout mend it; not made. The profile top passes this path. In `signoff/pending` |
+| top port skew and clock pin slew, base revision | 67.4 ps at SS (limit 44.45 ps) at `u_regs/u_cfg_reset_sync.meta`; 79.7 ps at TT (limit 60 ps) at `u_cfg_stage3/band_addr[4]` (demb-base-26) | one register and one clock pin of the new top layout; the cause was not looked into. In `signoff/pending` |
+| slew at the edge SRAMs' spare write-data bits, both tops | up to 1,825.5 ps at SS on `wd_in[36]` to `wd_in[45]` of the edge SRAMs, 40 pins over the 320 ps of `make pin-slew` (demb-base-26) | the spare bits are written 0 since the stitcher lost its frame tags, and one tie cell drives them across the east column; a tie cell for each SRAM (or each pin) mends it, which takes a new top layout; the pins are constant, and sign-off's electrical check passes |
+| sign-off's recorded figures, tops | `record` failed in demb-base-26: synthesized cells 5,518 to 5,322, cell area 1,055.2 to 969.9 um2, timed endpoints 6,476 to 6,212, wire length, setup slack, and `cell_power_mw` not yet recorded | the figures moved with the stitcher. demb-base-26's were recorded (`signoff run signoff/demb.toml --record`, which then read SIGNOFF OPEN); demb-profile-9's were not, for want of time, so the profile top's `record` still fails |
+| top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2%; VSS passes (demb-base-26) | reason 'tool:' in `signoff/pending` (row `drop/VDD`): the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` stands in: the same solver with each band's current spread over its via arrays, the top's own cells at full load (typical corner, the activity of the top's sign-off run) and the six edge SRAMs at 1.5 mW each, one figure a net (demb-base-26: VDD 0.708%, VSS 0.723%). The tops therefore end SIGNOFF OPEN at best, and `signoff run --release` was not run on them. Tried again with signoff 1.6d in realign-1: the same 1.391% |
+| clock pin slew at TT, bands | 50.6 ps (band-base-24) and 52.9 ps (band-profile-10); limit 60 ps | the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (seen in release 1.1); the trim step splits overloaded leaves by place and measures again after its last round (`runs/clock-trim-1.rst`) |
+| the band's setup margin | +6.9 ps (band-base-24) and +14.5 ps (band-profile-10) in sign-off | thin at the base; the flow counts each `-max` budget from the pin nearest the slow corner's mean and each `-min` budget from the pin nearest the fast corner's (`flow/budgets.tcl`, `runs/input-budget-1.rst`) |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| time of a release run | 6 h 19 min for release 1.1 (aim about 4 h 30 min) | the profile band's hold ECO takes three router sessions (05:22 to 07:28 in the release run): the first two stop on a pin without an access point (DRT-1231, `u_cmul0.re_re_e9[29]` D, then `u_limiter.g_lane[0].scale_e6[0]` SE), and each new session runs the router's first passes again; the profile's sign-off phase waits for the base's (`scripts/release.sh`). The router's pin access alone on that band's ECO database finds an access point for every pin (`#stdCellPinNoAp = 0` of 111,571, `runs/power-2.rst` section 6), so it does not name the pins ahead of the route; the cause of the stops was not found. In the development runs of 48bb23d both bands' ECOs stopped once, on SI pins of `u_cmul0.part_re_e11` (`runs/power-3.rst`); in those of 8e7ce64 neither stopped (`runs/power-4.rst`) |
-| full-load standard-cell power (`cell_power_mw`), at least 10% below release 1.1 | second attempt, development runs of 8e7ce64: band base 19.574 mW (-7.7%; bound 19.09), band profile 19.570 mW (-8.3%; bound 19.20), top base 4.178 mW (-11.8%; bound 4.26, met), top profile 4.4715 mW (-9.7%; bound 4.45) | first attempt (`runs/power-3.rst`): clock gating of the band's table flags and of the top's configuration stages, power recovery, port budgets by corner; second (`runs/power-4.rst`): the tree builder's delay chains from BUFx4 (the top's delay buffers 0.496 to 0.23 mW at the tree step) and the scan chains ordered again by clock arrival after the tree (the band's hold buffers on scan inputs 2,147 to 1,014, 0.625 to 0.288 mW). The bands' sign-off fails on this goal alone; the tops were judged by `--only power,goals`. The profile top's 1,092 hold buffers (0.628 mW, against the base top's 724 and 0.360 mW) are the difference between the two tops. The flops' and the tree's swap to RVT was judged and left out (24 ps more clock to output at SS against +4.6 ps of setup, and 16% more leaf slew). Third attempt (84dfe0b, the band's clock leaves and buffer distance) not yet run in full; after it, a band that still misses goes on the pending list with its best figure |
-| surviving mutants | top 2 of 30 and 1 of 20 (release 1.1); band 1 of 30 on the RTL of bd00f8e | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies. `band_table.sv:87`: by sign-off's description, pin B of the flags' clear mux, which carries the constant zero of `loaded <= '0`, stuck at 0 in bit 470; that leaves the logic as it was, so no bench can catch it (the bench is locked as released in 1.1) |
+| time of a release run | realign-1: about 5 h 20 min for both revisions (aim about 4 h 30 min) | each hold ECO round that stops on a pin without an access point (DRT-1231) starts a new router session and runs the router's first passes again: band-base-24 stopped on `u_limiter.g_lane[0].a_e6[5]` SI and then `a_e4[11]` SI, band-profile-10 on `u_table.loaded[330]` SE; the cause of the stops was not found |
+| full-load standard-cell power (`cell_power_mw`), at least 10% below release 1.1 | band base 19.331 mW (-8.9%; bound 19.09), band profile 19.499 mW (-8.6%; bound 19.20); top base 3.990 mW (-15.8%; bound 4.26, met), top profile 3.980 mW (-19.6%), met | three attempts (`runs/power-3.rst`: clock gating of the band's table flags and the top's configuration stages, power recovery, port budgets by corner; `runs/power-4.rst`: the tree builder's delay chains from BUFx4, the scan chains ordered again by clock arrival; realign-1: the band's clock leaves of up to 30 sinks within 40 um and its tree buffers at most 100 um apart). What the bands keep is logic (8.29 mW), the clock pins of 3,093 SDFHx1 clocked every cycle (5.61 mW) and the placement repair's buffers on high-fanout nets (1.72 mW, all of band-base-21). The bands' goal stands in `signoff/pending` with its best figure |
+| surviving mutants | top 2 of 30 and 1 of 20, band 1 of 30 (demb-base-26, band-base-24) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies. `band_table.sv:87`: by sign-off's description, pin B of the flags' clear mux, which carries the constant zero of `loaded <= '0`, stuck at 0 in bit 470; that leaves the logic as it was, so no bench can catch it (the bench is locked as released in 1.1) |
 
 ## Own checks
 
@@ -136,26 +128,19 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 scripts cover what it does not measure, and each has a target that shows it
 failing on a bad input:
 
-| Check | Script | Fault target | Result (release 1.1, base and profile) |
+| Check | Script | Fault target | Result (realign-1, base and profile) |
 |---|---|---|---|
-| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | pass at both revisions: 6 of 6 band chains and 28 of 28 top chains (1800 s time-out; the first release run of 8fc76bf failed on the earlier 600 s); the broken chain is caught |
-| four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass (CI) |
-| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | pass at both revisions (figures in Targets and results) |
-| utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` | pass |
-| idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | see below |
-| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given; 42.78 mW base, 42.90 mW profile measured) |
-| the top's drop with each band's current at its via arrays | `scripts/top_drop.py` | `make top-drop-fault` | pass, 0.031%; the fault fails |
+| scan shift through every chain of a routed netlist | `scripts/scan_shift.sh` | `make scan-shift-fault` | pass at both revisions: 6 of 6 band chains and 28 of 28 top chains; the broken chain is caught |
+| four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass at both revisions |
+| flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | **fail** at both revisions: func setup at SS -26.1 ps (base) and -4.6 ps (profile); the other corners and shift were not run after the first miss |
+| utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` | pass at both revisions; the fault target failed in the base's run, since its SLVT fault (at most 10%) passed the placed band's 8.2%, and passes with a fault of 1% (run again by hand on the base, and in the profile's run) |
+| idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | pass: base band 2.4%, top with its bands 3.2%; profile band 3.0%, top with its bands 3.7% |
+| the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given; 40.89 mW base and 41.06 mW profile measured) |
+| the top's drop, each net: each band's current at its via arrays, the top's own cells at full load (typical corner, the activity of the top's sign-off run) and the six edge SRAMs at 1.5 mW each | `scripts/top_drop.py`, run after the top's sign-off run | `make top-drop-fault` | base: VDD 0.708% (4.955 mV), VSS 0.723% (5.064 mV), top cells 3.259 mW (run by hand after c9e8962; in the base's run it stopped on the configuration's merged tables); profile VDD 0.708% (4.956 mV), VSS 0.723% (5.063 mV), top cells 3.318 mW (in its run); the single attach fails at 1.391% |
 | outline | `scripts/outline.py` | fails on an unrouted database | pass |
 | hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass |
-| slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass: worst band pin 225.9 ps (base, `u_band0/scan_en`) and 212.0 ps (profile, `u_band1/scan_en`), limit 320 ps; demb-base-17 failed it with 13 pins up to 942.8 ps |
-| profile's SRAM placement, spare cells and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` (a moved macro, strap and spare cell) | pass at both profile levels: 4 of 4 SRAMs, 576 of 576 spare cells and both grids (band), 10 of 10 macros and 144 of 144 spare cells (top) alike with the base's; the fault fails |
-
-In release 1.1 the idle check reads, for the base, 2.8% of full load for
-the band and 4.1% for the top with its four bands (3.702 mW against
-89.740 mW; the top's own cells alone 26.6%, 99.94% of pins annotated from
-the dump or the clock definition, the clock network 61.2% of idle); for the profile, 3.1% for the band and
-4.5% for the top with its bands (4.027 mW against 90.467 mW; the top's own
-cells 26.1%, the clock network 62.5% of idle).
+| slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | **fail** at both revisions: the edge SRAMs' tied spare write-data bits, up to 1,825.5 ps (limit 320 ps); worst band pin 176.4 ps (base, `u_band1/scan_en`) and 223.1 ps (profile, `u_band0/scan_en`) |
+| profile's SRAM placement, spare cells and grid against the base | `scripts/check_frozen.py` | `make check-frozen-fault` (a moved macro, strap and spare cell) | pass at both profile levels |
 
 ## Spare cells and metal-only ECO
 
@@ -172,7 +157,10 @@ layers, ports, pins, pin order and outline. No routing layer is kept: the
 changed nets stay on M2 to M4, but the installed router moves vias of a
 few untouched nets near the change while it repairs violations.
 
-The cases are too long for CI. `make eco-cases THREADS=8` runs them (the
+The cases are too long for CI, and they were not run on the databases of
+realign-1: they were last run, and passed, at commit 2c8de18 on release
+1.1's levels, and their gate-level changes name cells of those netlists.
+`make eco-cases THREADS=8` runs them (the
 thread count must be the one the levels were built with, since the cases
 read the levels through their stamps). A change's new cells take the free
 spares nearest the instances they join, and the route runs in rounds as the
@@ -270,7 +258,7 @@ and the top's netlist.
 | `make demb` | top to floorplan |
 | `make demb-route` | top routed and streamed |
 | `make views` | the hand-off views of both levels in `build/handoff/VARIANT/` (see Hand-off views) |
-| `make signoff` | every level to GDS, the sign-off command on each, then the own checks |
+| `make signoff` | every level to GDS, the sign-off command on each, then the own checks; it fails when either level's verdict is SIGNOFF FAIL or an own check fails |
 | `make release` | `make signoff` for both revisions from one checkout, side by side (`scripts/release.sh`) |
 | `make VARIANT=profile band-route` (and so on) | the same for the profile revision, on the base's floorplan |
 | `make profile-rtl` | the profile RTL in `build/profile/rtl` |
