@@ -1979,10 +1979,34 @@ module demb_tb;
     read_all();
     sync_regs();
 
+    // A core reset makes bank 0 active again, and it has been the inactive
+    // bank since the first commit, so every eighth word is loaded there.
+    // Each entry is set low enough to limit all of these coefficients, which
+    // makes an entry that missed the reset visible in its segment.
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 512; p += 8)
+        load_words(b, p, p, COEF_LARGE);
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < segments; j++)
+        wr(band_addr(b, PROFILE + j), 32'(12'h040 + 12 * j + b));
+    wr(COMMIT, 32'h1);
+    read_all();
+    sync_regs();
+
     // reset values
     core_reset_idle();
     for (int b = 0; b < 4; b++)
       rd(band_addr(b, PROFILE + b));
+    read_all();
+    sync_regs();
+
+    // live entries after the reset, with no commit
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 512; p++)
+        stimulus.plan_pair(p, b, p, p == 0, stimulus.bin_pair((p % 8 == 0) ? BINS_HALF : BINS_ZERO));
+    void'(plan_go());
+    drain();
+    read_all();
     sync_regs();
   endtask
 
