@@ -77,7 +77,8 @@ $(1)_FINAL_SET = $$($(1)_ROUTE_SET) FILL_CELLS="$(FILL_CELLS)"
 
 $(1)_ENV = DESIGN=$$($(1)_DESIGN) LEVEL=$(1) VARIANT=$(VARIANT) STAGE_DIR=$$($(1)_BUILD) \
 	REPORT_DIR=$$($(1)_BUILD)/reports FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$$($(1)_SYNTH_SET) $$($(1)_FLOORPLAN_SET) $$($(1)_SCAN_SET) $$($(1)_FINAL_SET) PORT_LATE_PS=$(PORT_LATE_PS)
+	$$($(1)_SYNTH_SET) $$($(1)_FLOORPLAN_SET) $$($(1)_SCAN_SET) $$($(1)_FINAL_SET) PORT_LATE_PS=$(PORT_LATE_PS) \
+	ROUTED_STAGE=$$($(1)_ROUTED)
 
 $$($(1)_BUILD)/stamps $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports:
 	@mkdir -p $$@
@@ -177,7 +178,7 @@ $$($(1)_BUILD)/5_3_eco.odb: $$($(1)_BUILD)/stamps/5_3_eco
 	@grep -E '^(routed, extracted|eco.*|[a-z0-9_]+ +-?[0-9.]+)$$$$' $$($(1)_BUILD)/reports/5_3_eco.rpt
 
 # fill, final database, extraction and final timing
-$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/5_3_eco.odb FORCE
+$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/$$($(1)_ROUTED).odb FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_FINAL_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/final.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
 		constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
@@ -202,7 +203,25 @@ clean-$(1):
 	rm -rf $$($(1)_BUILD)
 endef
 
+# the routed database that fill and the final reports start from
+band_ROUTED = 5_3_eco
+demb_ROUTED = 5_4_fix
+
 $(foreach level,band demb,$(eval $(call level_rules,$(level))))
+
+# top ECO after the hold ECO
+demb_FIX_SET = $(demb_ECO_SET) ENABLE_MARGIN_PS=$(ENABLE_MARGIN_PS) ENABLE_OR_CELL=$(ENABLE_OR_CELL) \
+	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+
+$(demb_BUILD)/stamps/5_4_fix: $(demb_BUILD)/5_3_eco.odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" '$(demb_FIX_SET)' -- $(filter-out FORCE,$^) \
+		flow/corners.tcl flow/eco_top.tcl flow/extract.tcl flow/guides.tcl flow/route_round.tcl flow/report.tcl \
+		flow/report_corners.tcl scripts/port_registers.tcl constraints/demb_flow.sdc constraints/demb_func.sdc flow/budgets.tcl
+
+$(demb_BUILD)/5_4_fix.odb: $(demb_BUILD)/stamps/5_4_fix
+	@echo "== demb top ECO"
+	@$(call run,$(demb_ENV) $(demb_FIX_SET) $(OPENROAD) flow/eco_top.tcl,$(demb_BUILD)/logs/5_4_fix.log)
+	@grep -E '^(eco|tie|enable|clock pin|port register|[a-z_]+ +-?[0-9.]+$$)' $(demb_BUILD)/reports/5_4_fix.rpt
 
 # The profile revision is laid out on the base's floorplan database:
 # outline, rows, pins, macros and blockages, with the same grid.

@@ -1,7 +1,7 @@
 set stage_dir $::env(STAGE_DIR)
 set report $::env(REPORT_DIR)/6_final.rpt
 
-read_db $stage_dir/5_3_eco.odb
+read_db $stage_dir/$::env(ROUTED_STAGE).odb
 
 # fill every free site, then supplies of the fill
 filler_placement $::env(FILL_CELLS)

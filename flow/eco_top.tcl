@@ -1,0 +1,456 @@
+# Timing and electrical ECO of the top on its routed, hold-repaired database.
+# Each edit below mends a kind of miss that the top's sign-off found after
+# routing and that the earlier stages cannot see on estimated wires. The
+# bands and every earlier stage stay as they are.
+set stage_dir $::env(STAGE_DIR)
+set report $::env(REPORT_DIR)/5_4_fix.rpt
+
+read_db $stage_dir/5_3_eco.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/report.tcl
+source flow/report_corners.tcl
+source flow/guides.tcl
+source scripts/port_registers.tcl
+
+# the hold ECO's own extraction for every net, estimates for new ones
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/5_3_eco_out.spef
+}
+report_stage $report "hold ECO, extracted"
+report_corners $report
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $report a]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco_top: cannot create $name ($master)"
+  }
+  place_at $inst $x $y
+  return $inst
+}
+
+proc add_net {name {type SIGNAL}} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType $type
+  return $net
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco_top: [$inst getName] has no output"
+}
+
+proc is_buffer {inst} {
+  string match BUFx* [[$inst getMaster] getName]
+}
+
+proc slow_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# tie cells beside the macros
+# Synthesis gives each constant one tie cell, so the edge SRAMs' spare write
+# data bits of the whole east column hung on one tie and the electrical
+# repair's buffer, up to 1.8 ns of slew at a pin. Every macro whose inputs
+# are tied gets a tie cell of its own beside those pins; buffers between the
+# tie and its loads go.
+set tie_count 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set tie_net [[output_of $tie] getNet]
+  if {$tie_net eq "NULL" || [string match spare_* [$tie_net getName]]} continue
+
+  set loads {}
+  set buffers {}
+  set pending [list $tie_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && ![$inst isDoNotTouch]} {
+        lappend buffers $inst
+        lappend pending [[output_of $inst] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set groups [dict create]
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups [[$iterm getInst] getName] $iterm
+    }
+  }
+  if {![dict size $groups]} continue
+
+  # the tie's other loads stay on its own net, without buffers
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock] && [$iterm getNet] ne $tie_net} {
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+  }
+  dict for {macro iterms} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set tag [string map {/ _ . _} $macro]
+    set new [add_cell [[$tie getMaster] getName] tie_$tag $x $y]
+    set net [add_net tie_net_$tag]
+    [output_of $new] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr tie_count
+    puts $handle [format "tie: %s for %d pins of %s" [$new getName] [llength $iterms] $macro]
+  }
+  foreach buffer $buffers {
+    set out [[output_of $buffer] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    if {$out ne "NULL" && ![llength [$out getITerms]] && ![llength [$out getBTerms]]} {
+      odb::dbNet_destroy $out
+    }
+  }
+  if {[llength [$tie_net getITerms]] == 1} {
+    [output_of $tie] disconnect
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# late input of a clock gate's enable
+# A gate at the root of the tree is clocked long before the registers, so a
+# late input of its enable has little time. Where one value of that input
+# alone forces the enable on, the input leaves the gate's logic (its pin
+# there is tied to the other value) and joins an OR beside the gate.
+# Sign-off's equivalence check judges the result.
+set enable_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set enable [get_pins [$gate getName]/ENA]
+  set slack [get_property $enable slack_max]
+  if {$slack eq "INF" || $slack >= $::env(ENABLE_MARGIN_PS)} continue
+
+  set path [lindex [find_timing_paths -to $enable -path_delay max -group_path_count 1] 0]
+  set pins [lmap point [get_property $path points] {get_property $point pin}]
+  set enable_net [[sta::sta_to_db_pin $enable] getNet]
+
+  # the input pin where the path enters the enable's fanout-free logic
+  set entry ""
+  for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin direction] ne "output"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set entry [lindex $pins [expr {$index - 1}]]
+  }
+  if {$entry eq ""} {
+    puts $handle "enable: [$gate getName] at [format %.1f $slack] ps has no fanout-free input, left"
+    continue
+  }
+
+  # the value of the entry pin that forces the enable on
+  set forcing ""
+  foreach value {0 1} {
+    set_case_analysis $value $entry
+    set result [sta::pin_sim_logic_value $enable]
+    unset_case_analysis $entry
+    if {$result eq "1"} {
+      set forcing $value
+    }
+  }
+  set entry_iterm [sta::sta_to_db_pin $entry]
+  set source [[$entry_iterm getNet] getFirstOutput]
+  if {$forcing eq ""} {
+    puts $handle "enable: [$gate getName] no value of [get_full_name $entry] forces it on, left"
+    continue
+  }
+  # the OR's input carries 1 where the entry pin carries the forcing value
+  if {$forcing == 1} {
+    set signal [$entry_iterm getNet]
+  } elseif {$source ne "NULL" && [string match INVx* [[[$source getInst] getMaster] getName]]} {
+    set signal [[[$source getInst] findITerm A] getNet]
+  } else {
+    puts $handle "enable: [$gate getName] needs the inverse of [get_full_name $entry], left"
+    continue
+  }
+
+  lassign [[$entry_iterm getInst] getLocation] x y
+  set tie [add_cell [lindex [expr {$forcing ? $::env(TIELO_CELL_AND_PORT) : $::env(TIEHI_CELL_AND_PORT)}] 0] enable_tie_$enable_count $x $y]
+  set tie_net [add_net enable_tie_net_$enable_count]
+  [output_of $tie] connect $tie_net
+  $entry_iterm disconnect
+  $entry_iterm connect $tie_net
+
+  lassign [$gate getLocation] x y
+  set or [add_cell $::env(ENABLE_OR_CELL) enable_or_$enable_count $x $y]
+  set logic_net [add_net enable_logic_net_$enable_count]
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
+  }
+  [$or findITerm A] connect $signal
+  [$or findITerm B] connect $logic_net
+  [output_of $or] connect $enable_net
+  incr enable_count
+  puts $handle [format "enable: %s at %.1f ps, %s leaves its logic (tied %d), OR with %s" [$gate getName] \
+    $slack [get_full_name $entry] [expr {!$forcing}] [$signal getName]]
+}
+
+# the edits above leave the estimate stale (EST-0104)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/5_3_eco_out.spef
+}
+
+# clock pins over the slew limit
+# A register placed far from its leaf driver reads its clock over a long
+# wire: one pin read 79.7 ps at TT in sign-off against 60. It gets a buffer
+# of its own beside the pin.
+set pin_count 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+  set slew [get_property $pin slew_max_rise]
+  if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  lassign [$inst getLocation] x y
+  set name clkfix_pin_$pin_count
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  foreach net [$block getNets] {
+    if {[string match ${name}_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  incr pin_count
+  puts $handle [format "clock pin: %s at %.1f ps gets a buffer" [get_full_name $pin] $slew]
+}
+
+# late port registers
+# The tree step balances leaves on estimated wires. Once routed, a leaf
+# 70 um from its driver read 67.4 ps after the port registers' mean at SS
+# (sign-off's limit 44.45), and sizing its buffers gains at most 16 ps. Its
+# late port registers get a branch of their own: a buffer beside the
+# ancestor whose arrival suits, driving the wire, and one beside the
+# registers. Two buffers and their wires take about 60 ps at SS.
+set branch_ps 60.0
+set ports [dict create]
+foreach name [port_registers] {
+  dict set ports $name 1
+}
+set arrivals [dict create]
+set port_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![dict exists $ports [$inst getName]] || ![port_register_master $inst]} continue
+  set time [sta::time_sta_ui [dict get $corners slow]]
+  dict set arrivals $pin $time
+  lappend port_times $time
+}
+set mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+puts $handle [format "port registers: mean at SS %.1f ps, %d registers" $mean [llength $port_times]]
+set groups [dict create]
+dict for {pin time} $arrivals {
+  if {$time - $mean <= $::env(ECO_PORT_LATE_PS)} continue
+  # arrivals at pins count the clock port's input transition, the
+  # latencies do not
+  set offset [expr {[slow_arrival [get_full_name $pin]] - $time}]
+  set best ""
+  set inst [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  while {$inst ne "NULL" && [is_buffer [set driver [$inst getInst]]]} {
+    set arrival [expr {[slow_arrival [$driver getName]/Y] - $offset}]
+    set miss [expr {abs($arrival + $branch_ps - $mean)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $driver $miss]
+    }
+    set inst [[[$driver findITerm A] getNet] getFirstOutput]
+  }
+  if {$best eq ""} {
+    puts $handle [format "port register: %s %.1f ps late has no buffer above it, left" [get_full_name $pin] [expr {$time - $mean}]]
+    continue
+  }
+  dict lappend groups [[lindex $best 0] getName] [list $pin $time]
+}
+set branch_count 0
+dict for {ancestor members} $groups {
+  set source [$block findInst $ancestor]
+  lassign [$source getLocation] x y
+  set head [add_cell $::env(CTS_ROOT_BUF) clkfix_branch_${branch_count}_head $x $y]
+  set head_net [add_net clkfix_branch_${branch_count}_wire CLOCK]
+  [$head findITerm A] connect [[$source findITerm Y] getNet]
+  [$head findITerm Y] connect $head_net
+
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign [[sta::sta_to_db_inst [[lindex $member 0] instance]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set tail [add_cell $::env(CLOCK_DELAY_CELL) clkfix_branch_${branch_count}_tail $x $y]
+  set tail_net [add_net clkfix_branch_${branch_count}_net CLOCK]
+  [$tail findITerm A] connect $head_net
+  [$tail findITerm Y] connect $tail_net
+  foreach member $members {
+    lassign $member pin time
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $tail_net
+    puts $handle [format "port register: %s %.1f ps late joins a branch from %s" [get_full_name $pin] \
+      [expr {$time - $mean}] $ancestor]
+  }
+  incr branch_count
+}
+close $handle
+
+# hold after the edits, on the estimate for new nets and the extraction
+# for the others
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/5_3_eco_out.spef
+}
+set guides [save_guides]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(REPORT_DIR)/5_4_congestion.rpt -allow_congestion
+global_route -start_incremental
+
+# Setup by sizing and threshold swaps to a wider margin than the earlier
+# stages: flat timing read a band's output path 11 ps worse than the band's
+# view did (demb-profile-9, -4.6 ps flat against +6.4 ps in sign-off).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+
+# nets whose pins changed, new and resized cells
+set nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
+set changed {}
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    lappend moved $inst
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old ne [$master getName]} {
+    lappend changed $inst
+    if {[[$db findMaster $old] getWidth] ne [$master getWidth]} {
+      lappend moved $inst
+      continue
+    }
+  }
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+global_route -end_incremental -allow_congestion
+restore_guides $guides
+
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+guide_nets [dict values $nets] $::env(TOP_LAYER)
+global_connect
+lassign [route_changed $stage_dir/5_4_fix.odb] freed drc
+
+set handle [open $report a]
+puts $handle "eco"
+puts $handle [format "tie_cells      %d" $tie_count]
+puts $handle [format "enable_ors     %d" $enable_count]
+puts $handle [format "pin_buffers    %d" $pin_count]
+puts $handle [format "port_branches  %d" $branch_count]
+puts $handle [format "changed_cells  %d" [llength $changed]]
+puts $handle [format "routed_nets    %d" [expr {[dict size $nets] + $freed}]]
+puts $handle [format "drc_count      %d" $drc]
+close $handle
+
+# the stage's result on its own extraction
+set ::env(EXTRACT_DB) $stage_dir/5_4_fix.odb
+set ::env(EXTRACT_SPEF) $stage_dir/5_4_fix_out.spef
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/5_4_fix_out.spef
+}
+report_stage $report "top ECO, routed and extracted again" a
+report_corners $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $report
