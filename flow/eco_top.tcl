@@ -166,72 +166,85 @@ foreach tie $ties {
   }
 }
 
-# late input of a clock gate's enable
-# A gate at the root of the tree is clocked long before the registers, so a
-# late input of its enable has little time. Where one value of that input
-# alone forces the enable on, the input leaves the gate's logic (its pin
-# there is tied to the other value) and joins an OR beside the gate.
-# Sign-off's equivalence check judges the result.
+# late inputs of clock gate enables
+# A gate at the root of the tree is clocked long before the registers, so
+# its enable has little time: the stitcher's root gate missed setup by
+# 17.8 ps from u_band3/out_valid (demb-base-26). Where one value of the
+# latest input alone forces the enable on, that input leaves the gate's
+# logic (its pin there is tied to the other value), up to four inputs in
+# turn, and they join an OR beside the gate. Sign-off's equivalence check
+# judges the result.
 set enable_count 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set enable [get_pins [$gate getName]/ENA]
-  set slack [get_property $enable slack_max]
-  if {$slack eq "INF" || $slack >= $::env(ENABLE_MARGIN_PS)} continue
+  set enable_net [[$gate findITerm ENA] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set literals {}
+  for {set round 0} {$round < 4} {incr round} {
+    set slack [get_property $enable slack_max]
+    if {$slack eq "INF" || $slack >= $::env(ENABLE_MARGIN_PS)} break
+    set path [lindex [find_timing_paths -to $enable -path_delay max -group_path_count 1] 0]
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
 
-  set path [lindex [find_timing_paths -to $enable -path_delay max -group_path_count 1] 0]
-  set pins [lmap point [get_property $path points] {get_property $point pin}]
-  set enable_net [[sta::sta_to_db_pin $enable] getNet]
-
-  # the input pin where the path enters the enable's fanout-free logic
-  set entry ""
-  for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
-    set pin [lindex $pins $index]
-    if {[get_property $pin direction] ne "output"} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
-    set entry [lindex $pins [expr {$index - 1}]]
-  }
-  if {$entry eq ""} {
-    puts $handle "enable: [$gate getName] at [format %.1f $slack] ps has no fanout-free input, left"
-    continue
-  }
-
-  # the value of the entry pin that forces the enable on
-  set forcing ""
-  foreach value {0 1} {
-    set_case_analysis $value $entry
-    set result [sta::pin_sim_logic_value $enable]
-    unset_case_analysis $entry
-    if {$result eq "1"} {
-      set forcing $value
+    # the input pin where the path enters the enable's fanout-free logic
+    set entry ""
+    for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
+      set pin [lindex $pins $index]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+      set entry [lindex $pins [expr {$index - 1}]]
     }
-  }
-  set entry_iterm [sta::sta_to_db_pin $entry]
-  set source [[$entry_iterm getNet] getFirstOutput]
-  if {$forcing eq ""} {
-    puts $handle "enable: [$gate getName] no value of [get_full_name $entry] forces it on, left"
-    continue
-  }
-  # the OR's input carries 1 where the entry pin carries the forcing value
-  if {$forcing == 1} {
-    set signal [$entry_iterm getNet]
-  } elseif {$source ne "NULL" && [string match INVx* [[[$source getInst] getMaster] getName]]} {
-    set signal [[[$source getInst] findITerm A] getNet]
-  } else {
-    puts $handle "enable: [$gate getName] needs the inverse of [get_full_name $entry], left"
-    continue
-  }
+    if {$entry eq ""} {
+      puts $handle [format "enable: %s at %.1f ps has no fanout-free input, left" [$gate getName] $slack]
+      break
+    }
 
-  lassign [[$entry_iterm getInst] getLocation] x y
-  set tie [add_cell [lindex [expr {$forcing ? $::env(TIELO_CELL_AND_PORT) : $::env(TIEHI_CELL_AND_PORT)}] 0] enable_tie_$enable_count $x $y]
-  set tie_net [add_net enable_tie_net_$enable_count]
-  [output_of $tie] connect $tie_net
-  $entry_iterm disconnect
-  $entry_iterm connect $tie_net
+    # the value of the entry pin that forces the enable on
+    set forcing ""
+    foreach value {0 1} {
+      set_case_analysis $value $entry
+      set result [sta::pin_sim_logic_value $enable]
+      unset_case_analysis $entry
+      if {$result eq "1"} {
+        set forcing $value
+      }
+    }
+    if {$forcing eq ""} {
+      puts $handle [format "enable: %s at %.1f ps, no value of %s forces it on, left" [$gate getName] $slack [get_full_name $entry]]
+      break
+    }
 
-  lassign [$gate getLocation] x y
-  set or [add_cell $::env(ENABLE_OR_CELL) enable_or_$enable_count $x $y]
+    # the OR's input is 1 where the entry pin has the forcing value
+    set entry_iterm [sta::sta_to_db_pin $entry]
+    set entry_net [$entry_iterm getNet]
+    set source [$entry_net getFirstOutput]
+    if {$forcing == 1} {
+      set literal $entry_net
+    } elseif {$source ne "NULL" && [string match INVx* [[[$source getInst] getMaster] getName]]} {
+      set literal [[[$source getInst] findITerm A] getNet]
+    } else {
+      set inverter [add_cell INVx2_ASAP7_75t_$::env(ENABLE_CELL_VT) enable_inv_${enable_count}_$round $gate_x $gate_y]
+      set literal [add_net enable_inv_net_${enable_count}_$round]
+      [$inverter findITerm A] connect $entry_net
+      [$inverter findITerm Y] connect $literal
+    }
+    lassign [[$entry_iterm getInst] getLocation] x y
+    set tie [add_cell [lindex [expr {$forcing ? $::env(TIELO_CELL_AND_PORT) : $::env(TIEHI_CELL_AND_PORT)}] 0] \
+      enable_tie_${enable_count}_$round $x $y]
+    set tie_net [add_net enable_tie_net_${enable_count}_$round]
+    [output_of $tie] connect $tie_net
+    $entry_iterm disconnect
+    $entry_iterm connect $tie_net
+    lappend literals $literal
+    puts $handle [format "enable: %s at %.1f ps, %s leaves its logic (tied %d), %s joins the OR" [$gate getName] \
+      $slack [get_full_name $entry] [expr {!$forcing}] [$literal getName]]
+  }
+  if {![llength $literals]} continue
+
+  set inputs [expr {[llength $literals] + 1}]
+  set or [add_cell OR${inputs}x2_ASAP7_75t_$::env(ENABLE_CELL_VT) enable_or_$enable_count $gate_x $gate_y]
   set logic_net [add_net enable_logic_net_$enable_count]
   foreach iterm [$enable_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -239,12 +252,14 @@ foreach gate [$block getInsts] {
       $iterm connect $logic_net
     }
   }
-  [$or findITerm A] connect $signal
-  [$or findITerm B] connect $logic_net
+  foreach literal $literals letter {A B C D} {
+    if {$literal ne ""} {
+      [$or findITerm $letter] connect $literal
+    }
+  }
+  [$or findITerm [lindex {A B C D E} [llength $literals]]] connect $logic_net
   [output_of $or] connect $enable_net
   incr enable_count
-  puts $handle [format "enable: %s at %.1f ps, %s leaves its logic (tied %d), OR with %s" [$gate getName] \
-    $slack [get_full_name $entry] [expr {!$forcing}] [$signal getName]]
 }
 
 # the edits above leave the estimate stale (EST-0104)

@@ -151,13 +151,13 @@ CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_22
 MAX_WIRE_UM = 100
 
 # top ECO after the hold ECO (flow/eco_top.tcl): a clock gate enable under
-# this setup slack loses its latest input to an OR beside the gate, since
+# this setup slack loses its latest inputs to an OR beside the gate, since
 # flat timing read the root gate's enable 8.3 ps worse than sign-off
 # (demb-base-26); clock pins over this slew at SS get a buffer; port
 # registers this late at SS get a branch of their own; setup is repaired by
 # sizing to this margin
 ENABLE_MARGIN_PS = 30
-ENABLE_OR_CELL = OR2x2_ASAP7_75t_SL
+ENABLE_CELL_VT = SL
 ECO_CLOCK_SLEW_PS = 60
 ECO_PORT_LATE_PS = 30
 ECO_SETUP_MARGIN_PS = 20
