@@ -297,8 +297,24 @@ foreach pin [all_registers -clock_pins] {
 # (sign-off's limit 44.45), and sizing its buffers gains at most 16 ps. Its
 # late port registers get a branch of their own: a buffer beside the
 # ancestor whose arrival suits, driving the wire, and one beside the
-# registers. Two buffers and their wires take about 60 ps at SS.
+# registers. Two buffers and their wires take about 60 ps at SS. Only
+# synchronizer first stages move: a late register that drives logic pulls
+# its hold paths as much earlier, and moving the reset and control
+# registers as well left 968 hold endpoints to repair on the base top.
 set branch_ps 60.0
+proc first_stage {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+        lappend loads $load
+      }
+    }
+  }
+  expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+    && [port_register_master [[lindex $loads 0] getInst]]}
+}
 set ports [dict create]
 foreach name [port_registers] {
   dict set ports $name 1
@@ -317,6 +333,10 @@ puts $handle [format "port registers: mean at SS %.1f ps, %d registers" $mean [l
 set groups [dict create]
 dict for {pin time} $arrivals {
   if {$time - $mean <= $::env(ECO_PORT_LATE_PS)} continue
+  if {![first_stage [sta::sta_to_db_inst [$pin instance]]]} {
+    puts $handle [format "port register: %s %.1f ps late drives logic, left" [get_full_name $pin] [expr {$time - $mean}]]
+    continue
+  }
   # arrivals at pins count the clock port's input transition, the
   # latencies do not
   set offset [expr {[slow_arrival [get_full_name $pin]] - $time}]
@@ -445,7 +465,23 @@ dict for {name net} $nets {
 }
 guide_nets [dict values $nets] $::env(TOP_LAYER)
 global_connect
-lassign [route_changed $stage_dir/5_4_fix.odb] freed drc
+# The router crashed in its fourth iteration on the profile top
+# (vector<bool>::_M_fill_insert, demb-profile-10), after three clean ones.
+# Then every net loses its wires and keeps its guides, and is routed again
+# from the unrouted database that route_changed keeps.
+set out $stage_dir/5_4_fix.odb
+if {[catch {route_changed $out} result]} {
+  puts "eco_top: $result; every net is routed again on its guides"
+  exec env ROUTE_OUT=$out ROUTE_FREE_ALL=1 openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    flow/route_round.tcl >@ stdout 2>@ stderr
+  set handle [open $out.result]
+  set result [string trim [read $handle]]
+  close $handle
+  set handle [open $report a]
+  puts $handle "eco: the changed nets' route stopped, every net routed again"
+  close $handle
+}
+lassign $result freed drc
 
 set handle [open $report a]
 puts $handle "eco"
