@@ -302,19 +302,28 @@ foreach pin [all_registers -clock_pins] {
 # its hold paths as much earlier, and moving the reset and control
 # registers as well left 968 hold endpoints to repair on the base top.
 set branch_ps 60.0
-proc first_stage {inst} {
+proc register_loads {inst depth} {
   set loads {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+      set next [$load getInst]
+      if {$depth < 3 && [regexp {^(INV|BUF)x} [[$next getMaster] getName]]} {
+        lappend loads {*}[register_loads $next [expr {$depth + 1}]]
+      } else {
         lappend loads $load
       }
     }
   }
+  return $loads
+}
+proc first_stage {inst} {
+  set loads [register_loads $inst 0]
   expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
     && [port_register_master [[lindex $loads 0] getInst]]}
 }
+
 set ports [dict create]
 foreach name [port_registers] {
   dict set ports $name 1
@@ -463,7 +472,15 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-guide_nets [dict values $nets] $::env(TOP_LAYER)
+# New nets keep the global router's guides, which go round the bands: a box
+# guide over u_band0 let a clock branch short to the band and its straps.
+set boxed {}
+dict for {name net} $nets {
+  if {[dict exists $pins_before $name] || ![llength [$net getGuides]]} {
+    lappend boxed $net
+  }
+}
+guide_nets $boxed $::env(TOP_LAYER)
 global_connect
 # The router crashed in its fourth iteration on the profile top
 # (vector<bool>::_M_fill_insert, demb-profile-10), after three clean ones.
