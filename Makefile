@@ -211,7 +211,7 @@ $(foreach level,band demb,$(eval $(call level_rules,$(level))))
 
 # top ECO after the hold ECO
 demb_FIX_SET = $(demb_ECO_SET) ENABLE_MARGIN_PS=$(ENABLE_MARGIN_PS) ENABLE_CELL_VT=$(ENABLE_CELL_VT) \
-	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_BOX_GUIDE_UM=$(ECO_BOX_GUIDE_UM)
 
 $(demb_BUILD)/stamps/5_4_fix: $(demb_BUILD)/5_3_eco.odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" '$(demb_FIX_SET)' -- $(filter-out FORCE,$^) \

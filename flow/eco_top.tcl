@@ -457,6 +457,7 @@ foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
 global_route -end_incremental -allow_congestion
+set routed [save_guides]
 restore_guides $guides
 
 foreach inst $moved {
@@ -472,14 +473,33 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# New nets keep the global router's guides, which go round the bands: a box
-# guide over u_band0 let a clock branch short to the band and its straps.
+# A changed net spanning more than a few gcells takes the global router's
+# guides, which go round the bands. Box guides over its pins let a clock
+# branch short to u_band0 and its straps, and with box guides on every long
+# changed net the router's guide-tile pass ran one worker for over 25
+# minutes at 12 GB before it was stopped.
 set boxed {}
+set global {}
 dict for {name net} $nets {
-  if {[dict exists $pins_before $name] || ![llength [$net getGuides]]} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span 0
+  if {[llength $xs]} {
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  }
+  if {$span > $::env(ECO_BOX_GUIDE_UM) && [dict exists $routed $name] && [llength [dict get $routed $name]]} {
+    dict set global $name [dict get $routed $name]
+  } else {
     lappend boxed $net
   }
 }
+restore_guides $global
 guide_nets $boxed $::env(TOP_LAYER)
 global_connect
 # The router crashed in its fourth iteration on the profile top

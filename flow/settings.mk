@@ -161,3 +161,5 @@ ENABLE_CELL_VT = SL
 ECO_CLOCK_SLEW_PS = 60
 ECO_PORT_LATE_PS = 30
 ECO_SETUP_MARGIN_PS = 20
+# a changed net wider than this keeps the global router's guides
+ECO_BOX_GUIDE_UM = 20
