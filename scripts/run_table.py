@@ -28,7 +28,7 @@ def sections(name):
             if current is not None:
                 current[words[0]] = words[1]
         elif line.strip() and not line[0].isspace() and not line.startswith(("insertion", "overflow")) \
-                and len(words) <= 3 and not re.search(r"[0-9]", line):
+                and (len(words) <= 3 or line.startswith("top ECO,")) and not re.search(r"[0-9]", line):
             current = {"title": line.strip()}
             found.append(current)
         overflow = re.match(r"overflow Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ / +\d+ / +(\d+)$", line.strip())
@@ -59,9 +59,15 @@ stages = [("cts", pick("4_cts.rpt", "timing repair"), None),
 grt_overflow = pick("5_1_grt.rpt", "overflow")["overflow"]
 eco = sections("5_3_eco.rpt")
 eco_drc = next((s["drc_count"] for s in eco if "drc_count" in s), "")
+final_drc = eco_drc
+# the top's own ECO after the hold ECO
+if level == "demb":
+    fix = sections("5_4_fix.rpt")
+    final_drc = next((s["drc_count"] for s in fix if "drc_count" in s), "")
+    stages.insert(3, ("top_eco_extracted", pick("5_4_fix.rpt", "top ECO, routed and extracted again"), None))
 for stage, section, _ in stages:
     overflow = grt_overflow if stage in ("grt", "final") else ""
-    drc = eco_drc if stage in ("eco_extracted", "final") else ""
+    drc = {"eco_extracted": eco_drc, "top_eco_extracted": final_drc, "final": final_drc}.get(stage, "")
     print(",".join([run, level, variant, stage, figure(section, "wns_ps"), figure(section, "tns_ps"),
                     figure(section, "worst_hold_ps"), overflow, drc, figure(section, "cell_area_um2"),
                     figure(section, "util_pct")]))
