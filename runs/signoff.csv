@@ -43,36 +43,37 @@ demb-base,bench_frames_start_ns,288538
 demb-base,bench_idle_end_ns,291677
 demb-base,bench_idle_start_ns,289009
 demb-base,bench_latency_cycles,14
-demb-base,cell_area_um2,969.934
-demb-base,cell_power_mw,3.98997
+demb-base,cell_area_um2,972.676
+demb-base,cell_power_mw,4.02315
 demb-base,core_area_um2,70394.6
 demb-base,die_area_um2,71593.6
 demb-base,excepted_endpoints,348
 demb-base,exceptions,16
-demb-base,hold_slack_ns,0.012556
+demb-base,hold_slack_ns,0.001506
 demb-base,max_delays_ns,10.889
 demb-base,period_ns,0.889
-demb-base,power_mw,192.053
-demb-base,setup_slack_ns,-0.017796
+demb-base,power_mw,192.086
+demb-base,setup_slack_ns,0.014436
 demb-base,synth_cells,5322
 demb-base,timed_endpoints,6212
-demb-base,wire_length_um,119556
+demb-base,wire_length_um,119581
 demb-profile,bench_bins_per_cycle,8
 demb-profile,bench_frames_end_ns,293106
 demb-profile,bench_frames_start_ns,288538
 demb-profile,bench_idle_end_ns,291677
 demb-profile,bench_idle_start_ns,289009
 demb-profile,bench_latency_cycles,14
-demb-profile,cell_area_um2,1075.1
+demb-profile,cell_area_um2,969.103
+demb-profile,cell_power_mw,4.00486
 demb-profile,core_area_um2,70394.6
 demb-profile,die_area_um2,71593.6
 demb-profile,excepted_endpoints,348
 demb-profile,exceptions,16
-demb-profile,hold_slack_ns,0.002858
+demb-profile,hold_slack_ns,0.008099
 demb-profile,max_delays_ns,10.889
 demb-profile,period_ns,0.889
-demb-profile,power_mw,193.063
-demb-profile,setup_slack_ns,0.004791
-demb-profile,synth_cells,5526
-demb-profile,timed_endpoints,6476
-demb-profile,wire_length_um,124110
+demb-profile,power_mw,192.067
+demb-profile,setup_slack_ns,0.021019
+demb-profile,synth_cells,5373
+demb-profile,timed_endpoints,6212
+demb-profile,wire_length_um,119434

@@ -202,3 +202,7 @@ demb-profile-9,demb,profile,cts,0.0,0.0,15.0,,,1159.7,5.1
 demb-profile-9,demb,profile,grt,-24.8,-1387.7,10.3,0,,1157.0,5.0
 demb-profile-9,demb,profile,eco_extracted,-41.2,-1601.0,0.4,,0,1157.0,5.0
 demb-profile-9,demb,profile,final,0.0,0.0,12.9,0,0,1159.0,5.1
+demb-base-27,demb,base,top_eco_extracted,0.0,0.0,1.5,,0,1165.5,5.1
+demb-base-27,demb,base,final,0.0,0.0,1.5,0,0,1165.5,5.1
+demb-profile-10,demb,profile,top_eco_extracted,0.0,0.0,8.1,,0,1161.9,5.1
+demb-profile-10,demb,profile,final,0.0,0.0,8.1,0,0,1161.9,5.1
