@@ -59,10 +59,10 @@ Attempts
 
 The first version gave a branch to every late port register of the flow's
 own list, the reset and control registers among them. Their tail net
-spanned the die, its box guide covered ``u_band0``, and the detailed router
-ended its third pass with 18 violations, shorts of that net to the band
-and its straps among them, then stopped in its fourth pass with
-``vector<bool>::_M_fill_insert`` on both tops. The hold repair of that
+spanned the die and its box guide covered ``u_band0``. The detailed router
+stopped in its fourth pass with ``vector<bool>::_M_fill_insert`` on both
+tops; a probe on the base that stopped after three passes left 18
+violations, shorts of that net to the band and its straps among them. The hold repair of that
 version also met 968 endpoints, pulled earlier by the moved registers.
 With the branch kept to synchronizer first stages (b5f05c7, a835a85) the
 router ran its guide-tile pass in one worker for over 25 minutes at 12 GB
@@ -110,6 +110,11 @@ the row"), since the runs read the list before those rows were taken out
 (2302b6e). With the present list, ``signoff run ... --only
 slack,clocks,electrical`` reads: base, ``slack`` and ``electrical`` pass
 and ``clocks`` is open on the pending port skew; profile, all three pass.
+A plain sign-off run of each top with the present list and the recorded
+figures (its own ``--out``) then read SIGNOFF OPEN: demb-base-27 with 26
+checks passing, ``record`` among them, open ``ir``, ``clocks`` (the port
+skew) and ``levels``; demb-profile-10 with 28 passing, open ``ir`` and
+``levels``.
 The bands, signed off again with the bench of 2428c64, read SIGNOFF OPEN
 with 27 and 28 checks passing, open on the power goal alone, as before.
 
@@ -132,7 +137,6 @@ What failed or went unchecked
 * The band's ``out_valid`` budget still allows 502 ps after the band's
   mean, while the root gate's enable leaves it about 423 ps with the top
   as built (budget notes).
-* No full ``make signoff`` and no plain sign-off run (without
-  ``--record``) of the tops was made after the ECO, so ``record`` was not
-  judged on them.
+* No full ``make signoff`` of either revision was run after the ECO; its
+  parts (the sign-off runs and the own checks) were started by hand.
 * The metal-only ECO cases were not run on these databases.

@@ -44,16 +44,16 @@ realign-1's earlier stages.
 |---|---|---|---|
 | band, base | band-base-24 | **SIGNOFF OPEN**, 27 checks pass; open: the power goal (19.331 mW, bound 19.09 mW). Signed off again with the bench of 2428c64 | 41af149 |
 | band, profile | band-profile-10 | **SIGNOFF OPEN**, 28 checks pass, `[frozen]` against band-base-24 among them; open: the power goal (19.499 mW, bound 19.20 mW). Signed off again with the bench of 2428c64 | 41af149 |
-| top, base | demb-base-27 | **SIGNOFF FAIL** in its run, 24 checks pass; failed: `slack` and `clocks` on pending rows that the ECO emptied ('remove the row'), and the port skew of one synchronizer stage (63.7 ps at SS, pending); open: `ir` (the 'tool:' drop row), `levels` (its band is OPEN). With the present list, `slack` and `electrical` pass and `clocks` is open on the port skew | 282c2e6 |
-| top, profile | demb-profile-10 | **SIGNOFF FAIL** in its run, 25 checks pass, `[frozen]` against demb-base-27 among them; failed only on pending rows that the ECO emptied (`clocks`, `electrical`); open: `ir`, `levels`. With the present list, `slack`, `clocks` and `electrical` pass | 282c2e6 |
+| top, base | demb-base-27 | **SIGNOFF OPEN** in a plain run with the present list, 26 checks pass, `record` among them; open: `ir` (the 'tool:' drop row), `clocks` (the port skew of one synchronizer stage, 63.7 ps at SS), `levels` (its band is OPEN). The earlier run with `--record` read **SIGNOFF FAIL**, 24 checks pass; failed: `slack` and `clocks` on pending rows that the ECO emptied ('remove the row'), and the port skew of one synchronizer stage (63.7 ps at SS, pending); open: `ir`, `levels` | 282c2e6 |
+| top, profile | demb-profile-10 | **SIGNOFF OPEN** in a plain run with the present list, 28 checks pass, `[frozen]` against demb-base-27 and `record` among them; open: `ir`, `levels`. The earlier run with `--record` read **SIGNOFF FAIL**, 25 checks pass, `[frozen]` against demb-base-27 among them; failed only on pending rows that the ECO emptied (`clocks`, `electrical`); open: `ir`, `levels` | 282c2e6 |
 
-The tops were signed off with `signoff run ... --record`, which recorded
-their figures in `runs/signoff.csv` and leaves `record` out of the verdict,
-and their own checks ran by the `make own-*` targets that `make signoff`
-runs. That run read the pending list before the mended misses had left
-it, so its verdict is SIGNOFF FAIL on 'remove the row' items alone;
-`slack`, `clocks` and `electrical` were run again with the present list
-(`--only`, its own `--out`), and they read as the table says. The base top's port
+The tops were first signed off with `signoff run ... --record`, which
+recorded their figures in `runs/signoff.csv` and leaves `record` out of
+the verdict, and their own checks ran by the `make own-*` targets that
+`make signoff` runs. That run read the pending list before the mended
+misses had left it, so it failed on 'remove the row' items alone. A plain
+`signoff run` of each top (its own `--out`) then read SIGNOFF OPEN with
+the present list and the recorded figures. The base top's port
 skew (63.7 ps at one synchronizer stage, limit 44.45 ps) is still missed
 and stands on the pending list with its cause. The power goal of both
 bands was missed by three attempts (`runs/power-3.rst`,
@@ -118,7 +118,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | Item | Figure | Cause, or what is missing |
 |---|---|---|
 | top port skew, base revision | 63.7 ps at SS and 50.1 ps at TT (limit 44.45 ps) at `u_regs/u_cfg_reset_sync.meta` (demb-base-27; 67.4 ps in demb-base-26) | the register is a synchronizer's first stage in a cluster 73 um south of the nearest tap of the top's register tree, where the leaf buffers read 65 ps after the tap. The top ECO gave the cluster's late synchronizer stages a branch from the tree's first buffer, assuming 60 ps for its two buffers and wire; the 170 um wire made it about 158 ps, so the register gained 3.7 ps only (the profile top's `u_rst/u_core_sync.meta` passes with the same branch). A tap beside the cluster in the tree step mends it, which takes a new top layout. In `signoff/pending` |
-| the tops' verdict runs | demb-base-27 and demb-profile-10 read SIGNOFF FAIL | their sign-off ran with `--record`, so `record` is out of the verdict, and it read the pending list before the mended misses left it; only `slack`, `clocks` and `electrical` were run again with the present list (the table above). A full `make signoff` of both revisions was not run after the ECO |
+| one `make signoff` of each revision after the top ECO | not run | the parts it runs (each level's sign-off run and every own check with its fault target) were started by hand on the same databases and pass or read OPEN as listed above |
 | top static drop in sign-off's analysis, both revisions | 1.391% VDD (9.74 mV at u_band3's centre), limit 1.2%; VSS passes (demb-base-27) | reason 'tool:' in `signoff/pending` (row `drop/VDD`): the analysis draws each band's 62.86 mA at one node per M6 pin strap, at the band's centre, while the layout joins the band at 392 via arrays a net. `make top-drop` stands in: the same solver with each band's current spread over its via arrays, the top's own cells at full load (typical corner, the activity of the top's sign-off run) and the six edge SRAMs at 1.5 mW each, one figure a net (demb-base-27: VDD 0.708%, VSS 0.723%). The tops therefore end SIGNOFF OPEN at best, and `signoff run --release` was not run on them. Tried again with signoff 1.6d in realign-1 and on demb-base-26 and demb-base-27 in top-eco-1: the same 1.391% |
 | clock pin slew at TT, bands | 50.6 ps (band-base-24) and 52.9 ps (band-profile-10); limit 60 ps | the band's worst pins hang on a leaf whose driver stands 28 um or more from its nearest register (seen in release 1.1); the trim step splits overloaded leaves by place and measures again after its last round (`runs/clock-trim-1.rst`) |
 | the band's setup margin | +6.9 ps (band-base-24) and +14.5 ps (band-profile-10) in sign-off | thin at the base; the flow counts each `-max` budget from the pin nearest the slow corner's mean and each `-min` budget from the pin nearest the fast corner's (`flow/budgets.tcl`, `runs/input-budget-1.rst`) |
