@@ -139,7 +139,7 @@ $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/3_3_place_dp.odb $$(foreach corner,S
 		$$(addsuffix _$$(corner).clock,$$($(1)_BLOCK_VIEWS))) FORCE
 	@flow/stamp.sh $$@ "$(TOOLS)" '$$($(1)_CTS_SET)' -- $$(filter-out FORCE,$$^) \
 		flow/corners.tcl flow/cts.tcl flow/recover.tcl flow/clock_trim.tcl flow/balance.tcl flow/report.tcl flow/report_corners.tcl scripts/clock_report.tcl \
-		flow/delay_chains.tcl flow/restitch.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
+		flow/delay_chains.tcl flow/restitch.tcl flow/port_leaves.tcl scripts/port_registers.tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc flow/budgets.tcl
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/stamps/4_cts
 	@echo "== $(1) clock tree"
@@ -216,7 +216,8 @@ demb_FIX_SET = $(demb_ECO_SET) ENABLE_MARGIN_PS=$(ENABLE_MARGIN_PS) ENABLE_CELL_
 $(demb_BUILD)/stamps/5_4_fix: $(demb_BUILD)/5_3_eco.odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" '$(demb_FIX_SET)' -- $(filter-out FORCE,$^) \
 		flow/corners.tcl flow/eco_top.tcl flow/extract.tcl flow/guides.tcl flow/route_round.tcl flow/report.tcl \
-		flow/report_corners.tcl scripts/port_registers.tcl constraints/demb_flow.sdc constraints/demb_func.sdc flow/budgets.tcl
+		flow/report_corners.tcl scripts/port_registers.tcl flow/port_leaves.tcl flow/balance.tcl scripts/clock_report.tcl \
+		constraints/demb_flow.sdc constraints/demb_func.sdc flow/budgets.tcl
 
 $(demb_BUILD)/5_4_fix.odb: $(demb_BUILD)/stamps/5_4_fix
 	@echo "== demb top ECO"

@@ -226,6 +226,17 @@ foreach clock [dict keys [::clock_arrival::latencies [::clock_arrival::macros]]]
   close $handle
 }
 
+# the top's late port register leaves fed from an earlier point of their
+# branch (flow/port_leaves.tcl)
+if {$::env(BLOCK_VIEWS) ne ""} {
+  source scripts/port_registers.tcl
+  source flow/port_leaves.tcl
+  feed_port_leaves $::env(CLOCK_TRIM_WINDOW_PS) late $::env(CTS_ROOT_BUF) $::env(CLOCK_TRIM_CELL) \
+    {estimate_parasitics -placement} $::env(REPORT_DIR)/4_cts_port_leaves.rpt
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The trim delays the top's early leaves, which moves its registers' mean
 # later: u_band3's target then lay 20.6 ps early at SS (demb-base-16), so
 # the bands are balanced again.

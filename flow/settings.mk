@@ -154,7 +154,8 @@ MAX_WIRE_UM = 100
 # this setup slack loses its latest inputs to an OR beside the gate, since
 # flat timing read the root gate's enable 8.3 ps worse than sign-off
 # (demb-base-26); clock pins over this slew at SS get a buffer; port
-# registers this late at SS get a branch of their own; setup is repaired by
+# register leaves this far from the port registers' mean at SS, late or
+# early, are fed again (flow/port_leaves.tcl); setup is repaired by
 # sizing to this margin
 ENABLE_MARGIN_PS = 30
 ENABLE_CELL_VT = SL
