@@ -222,7 +222,7 @@ $(demb_BUILD)/stamps/5_4_fix: $(demb_BUILD)/5_3_eco.odb FORCE
 $(demb_BUILD)/5_4_fix.odb: $(demb_BUILD)/stamps/5_4_fix
 	@echo "== demb top ECO"
 	@$(call run,$(demb_ENV) $(demb_FIX_SET) $(OPENROAD) flow/eco_top.tcl,$(demb_BUILD)/logs/5_4_fix.log)
-	@grep -E '^(eco|tie|enable|clock pin|port register|[a-z_]+ +-?[0-9.]+$$)' $(demb_BUILD)/reports/5_4_fix.rpt
+	@grep -E '^(eco|tie|enable|clock pin|clock buffer|port register|[a-z_]+ +-?[0-9.]+$$)' $(demb_BUILD)/reports/5_4_fix.rpt
 
 # The profile revision is laid out on the base's floorplan database:
 # outline, rows, pins, macros and blockages, with the same grid.

@@ -318,6 +318,34 @@ foreach line $lines {
     puts $handle "port register $line"
   }
 }
+
+# clock buffers that drive nothing
+# A leaf fed from an earlier point of its branch leaves its former parent
+# one load fewer, and a level buffer whose leaves all moved then drives
+# nothing: the tree step leaves three such level buffers on the base top and
+# one on the profile top, kept through routing, and a changed net with only
+# its driver stopped the detailed router (DRT-0222) in a trial of this
+# stage on demb-base-26. Such a buffer goes, and then any buffer above it
+# that is left without a load (one more on the base top).
+set idle_count 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {$output ne "NULL" && ([$output getITermCount] > 1 || [$output getBTermCount] > 0)} continue
+    puts $handle "clock buffer [$inst getName] drives nothing: removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr idle_count
+    set again 1
+  }
+}
 close $handle
 
 # hold after the edits, on the estimate for new nets and the extraction
@@ -447,6 +475,7 @@ puts $handle [format "tie_cells      %d" $tie_count]
 puts $handle [format "enable_ors     %d" $enable_count]
 puts $handle [format "pin_buffers    %d" $pin_count]
 puts $handle [format "port_leaf_cells %d" $port_leaf_count]
+puts $handle [format "idle_clock_bufs %d" $idle_count]
 puts $handle [format "changed_cells  %d" [llength $changed]]
 puts $handle [format "routed_nets    %d" [expr {[dict size $nets] + $freed}]]
 puts $handle [format "drc_count      %d" $drc]
