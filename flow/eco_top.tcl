@@ -297,8 +297,10 @@ foreach pin [all_registers -clock_pins] {
 # the port registers' mean between that estimate and the routed top's
 # extraction (demb-base-26, demb-profile-9). Each port register leaf more
 # than ECO_PORT_LATE_PS from the mean at SS, late or early, is brought back
-# by the same procedure on the extraction, with estimates for the new nets
-# on the clock wire layer (flow/port_leaves.tcl).
+# by the same procedure on the extraction (flow/port_leaves.tcl): a late
+# leaf by feeding its head buffer from an earlier point of the branch, an
+# early one by delay cells ahead of it. Once the extraction is read, a new
+# net is timed without its wire, so no new long net is made here.
 close $handle
 source flow/balance.tcl
 source flow/port_leaves.tcl
@@ -308,7 +310,7 @@ foreach corner {$::env(CORNERS)} {
   read_spef -corner \$corner $stage_dir/5_3_eco_out.spef
 }"
 set port_leaf_count [feed_port_leaves $::env(ECO_PORT_LATE_PS) {late early} $::env(CTS_ROOT_BUF) \
-  $::env(CLOCK_TRIM_CELL) $refresh $::env(REPORT_DIR)/5_4_fix_port_leaves.rpt]
+  $::env(CLOCK_TRIM_CELL) $refresh $::env(REPORT_DIR)/5_4_fix_port_leaves.rpt 1]
 set handle [open $::env(REPORT_DIR)/5_4_fix_port_leaves.rpt]
 set lines [split [string trim [read $handle]] "\n"]
 close $handle

@@ -22,7 +22,14 @@
 # but a buffer is reported and left. REFRESH is the command that brings the
 # parasitics up to date after an edit: the estimate in the tree step, the
 # estimate and the extraction in the top's ECO.
-# usage: feed_port_leaves WINDOW_PS SIDES HEAD_CELL DELAY_CELL REFRESH REPORT
+# With MOVE_PARENT set (the top's ECO), a late leaf whose parent buffer
+# drives it alone (a head buffer of the tree step) moves earlier by feeding
+# that parent from an earlier point of the branch instead, so that the long
+# wire from the parent to the leaf keeps its extraction; a late leaf whose
+# parent drives others is reported and left, since a net read in no
+# extraction is timed there without its wire (a new head on demb-profile-11
+# measured 63 ps earlier than its extracted twin from the same ancestor).
+# usage: feed_port_leaves WINDOW_PS SIDES HEAD_CELL DELAY_CELL REFRESH REPORT ?MOVE_PARENT?
 # needs pin_arrival from flow/balance.tcl and port_registers from
 # scripts/port_registers.tcl
 
@@ -82,7 +89,7 @@ proc port_leaf_cell {master kind at} {
   return $inst
 }
 
-proc feed_port_leaves {window_ps sides head_cell delay_cell refresh report} {
+proc feed_port_leaves {window_ps sides head_cell delay_cell refresh report {move_parent 0}} {
   set block [ord::get_db_block]
   set handle [open $report w]
   set ports [dict create]
@@ -137,7 +144,39 @@ proc feed_port_leaves {window_ps sides head_cell delay_cell refresh report} {
     }
     set input [$leaf findITerm A]
     set from ""
-    if {$late} {
+    set through ""
+    if {$late && $move_parent} {
+      set ancestors [buffer_ancestors $leaf]
+      set parent [lindex $ancestors 0]
+      if {$parent eq "" || [[[$parent findITerm Y] getNet] getITermCount] != 2} {
+        puts $handle [format "leaf %s at %+.1f ps: its parent drives other leaves, left" $name $offset]
+        continue
+      }
+      set parent_input [$parent findITerm A]
+      set origin [$parent_input getNet]
+      foreach ancestor [lrange $ancestors 2 end] {
+        $parent_input disconnect
+        $parent_input connect [[$ancestor findITerm Y] getNet]
+        port_leaf_refresh $refresh
+        set trial [expr {[pins_mean $pins slow] - [pins_mean $port_pins slow]}]
+        puts $handle [format "  %s through %s from %s: %+.1f ps" $name [$parent getName] [$ancestor getName] $trial]
+        if {$trial <= $window_ps} {
+          set from $ancestor
+          set through [$parent getName]
+          break
+        }
+      }
+      if {$from eq ""} {
+        $parent_input disconnect
+        $parent_input connect $origin
+        port_leaf_refresh $refresh
+        puts $handle [format "leaf %s at %+.1f ps: no earlier point of its branch within %s ps, left" \
+          $name $offset $window_ps]
+        continue
+      }
+      incr changed
+    }
+    if {$late && !$move_parent} {
       set parent_net [$input getNet]
       set ancestors [buffer_ancestors $leaf]
       set head [port_leaf_cell $head_cell head $leaf]
@@ -208,7 +247,7 @@ proc feed_port_leaves {window_ps sides head_cell delay_cell refresh report} {
     set slow [expr {[pins_mean $pins slow] - [pins_mean $port_pins slow]}]
     set fast [expr {[pins_mean $pins fast] - [pins_mean $port_pins fast]}]
     puts $handle [format "leaf %s at %+.1f ps, %d registers: %s, %d delay cells, now %+.1f ps at SS, %+.1f ps at FF" \
-      $name $offset [llength $pins] [expr {$from eq "" ? "same feed" : "fed from [$from getName]"}] \
+      $name $offset [llength $pins] [expr {$from eq "" ? "same feed" : ($through eq "" ? "fed from [$from getName]" : "its buffer $through fed from [$from getName]")}] \
       $cells $slow $fast]
   }
   foreach corner {slow fast} {
