@@ -48,9 +48,9 @@ are at SS (LVT, 0.63 V, 100 C): a BUFx4 driving 100 um of M5 takes about
        ``out_valid`` also feeds the enable of the stitcher's root clock
        gate, which is clocked about 250 ps before the top's registers, and
        the maximum does not cover that path. With the top's enable logic
-       of demb-base-27 it has 14.4 ps of slack in sign-off, where
-       band-base-24 sends ``out_valid`` 409 ps after the band's mean,
-       whereas the budget allows 502 ps.
+       of demb-base-29 it has 12.0 ps of slack at SS in sign-off (from
+       ``u_band2/out_valid``), where band-base-25 sends ``out_valid``
+       409 ps after the band's mean, whereas the budget allows 502 ps.
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``core_rst_n``
      - 350
      - 0

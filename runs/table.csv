@@ -206,3 +206,21 @@ demb-base-27,demb,base,top_eco_extracted,0.0,0.0,1.5,,0,1165.5,5.1
 demb-base-27,demb,base,final,0.0,0.0,1.5,0,0,1165.5,5.1
 demb-profile-10,demb,profile,top_eco_extracted,0.0,0.0,8.1,,0,1161.9,5.1
 demb-profile-10,demb,profile,final,0.0,0.0,8.1,0,0,1161.9,5.1
+band-base-25,band,base,cts,0.0,0.0,14.5,,,4268.6,50.5
+band-base-25,band,base,grt,0.0,0.0,14.6,0,,4296.5,50.8
+band-base-25,band,base,eco_extracted,-20.6,-1730.4,6.3,,0,4296.5,50.8
+band-base-25,band,base,final,0.0,0.0,9.8,0,0,4306.2,50.9
+band-profile-11,band,profile,cts,0.0,0.0,14.0,,,4544.9,53.7
+band-profile-11,band,profile,grt,-27.6,-110.3,12.9,0,,4571.9,54.1
+band-profile-11,band,profile,eco_extracted,-68.3,-233.9,7.2,,0,4571.9,54.1
+band-profile-11,band,profile,final,0.0,0.0,9.1,0,0,4591.2,54.3
+demb-base-29,demb,base,cts,-22.9,-1345.6,14.9,,,1159.1,5.1
+demb-base-29,demb,base,grt,-29.6,-114.5,6.4,0,,1170.4,5.1
+demb-base-29,demb,base,eco_extracted,-20.7,-21.6,-19.0,,0,1170.4,5.1
+demb-base-29,demb,base,top_eco_extracted,0.0,0.0,4.8,,0,1172.7,5.1
+demb-base-29,demb,base,final,0.0,0.0,4.8,0,0,1172.7,5.1
+demb-profile-12,demb,profile,cts,0.0,0.0,15.0,,,1161.6,5.1
+demb-profile-12,demb,profile,grt,-7.8,-10.6,11.7,0,,1161.8,5.1
+demb-profile-12,demb,profile,eco_extracted,-13.7,-231.9,-16.3,,0,1161.8,5.1
+demb-profile-12,demb,profile,top_eco_extracted,0.0,0.0,4.1,,0,1164.0,5.1
+demb-profile-12,demb,profile,final,0.0,0.0,4.1,0,0,1164.0,5.1
