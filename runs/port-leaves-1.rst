@@ -15,7 +15,8 @@ no band input changed since realign-1 but the tree step's script, which
 the bands run without reaching the new procedure. Runs: band-base-25,
 band-profile-11, demb-base-29 and demb-profile-12. CI (``bash .ci/run``,
 fresh clone, empty home folder) passed 19 of 19 steps on 549835f beside
-it (00:18 to 00:38).
+it (00:18 to 00:38) and on 6e4fa96, which changes only documents and
+records (06:07 to 06:22).
 
 Earlier development runs of 3ac3502 to 549835f (demb-base-28 and
 demb-profile-11, on copies of realign-1's band builds) gave the figures
@@ -172,12 +173,19 @@ base's had ended):
   demb-base-29 (0 changes) and ``record`` (``cell_power_mw`` 4.0588
   against 4.0049 recorded, within 2%); open: ``ir`` (1.391% VDD, VSS
   1.146%) and ``levels``.
-* Own checks and their fault targets: 15 of 19 had passed (check-levels,
-  check-frozen, scan-shift, xcheck, flat-timing, outline, band-power,
-  handoff-sdc, pin-slew) when this was written; idle-power and top-drop
-  had not ended. Flat timing: func setup +6.8 ps at SS, hold +31.9 ps at
-  SS and +4.1 ps at FF, shift hold +15.2 ps at FF. ``make pin-slew``: no
-  pin over 320 ps, worst band input ``u_band1/scan_en`` 211.2 ps.
+* Own checks and their fault targets: 19 of 19 pass (check-levels,
+  check-frozen, scan-shift, xcheck, flat-timing, idle-power, outline,
+  band-power, handoff-sdc, pin-slew, top-drop). Flat timing: func setup
+  +6.8 ps at SS, hold +31.9 ps at SS and +4.1 ps at FF, shift hold
+  +15.2 ps at FF. ``make pin-slew``: no pin over 320 ps, worst band input
+  ``u_band1/scan_en`` 211.2 ps. Idle power: band 3.0%, top with its bands
+  3.7%. ``make top-drop``: VDD 0.708%, VSS 0.723%.
+
+The release script ended at 06:43 UTC: "base finished (with failures)" at
+05:04:48, on the base top's ``record``, and "profile finished (clean)" at
+06:43:28 (``build/release/summary.txt``). The bands were final by 02:12
+and both tops by 03:23; the rest is the two sign-off phases, one after
+the other.
 
 Its figures were recorded by ``signoff run signoff/demb_profile.toml
 --record -j 4`` in the second clone (04:24 to 05:24, beside the base's own

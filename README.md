@@ -98,11 +98,11 @@ Figures of run port-leaves-1 (`runs/port-leaves-1.rst`): the bands band-base-25 
 | top setup and hold, sign-off | 0 ps | +11.1 ps (`u_band0/out_valid` to `u_stitch/out_data[28]`), +4.8 ps (FF, the scan input of `u_cfg_stage3/band_addr[4]`) | +19.1 ps (`u_band2/out_data[1]` to `u_stitch/out_data[147]`), +4.1 ps (FF, the scan input of `u_cfg_stage3/band_addr[4]`) | demb-base-29, demb-profile-12 |
 | top port skew, func | 44.45 ps | 28.2 ps at SS (`u_stitch/out_data[278]`, early), 20.7 ps at TT, 17.5 ps at FF | 36.3 ps at SS (`u_cfg_stage2/band_wdata[6]`, late), 27.4 ps at TT, 21.9 ps at FF | the same |
 | top clock pin slew at TT | at most 60 ps | 44.4 ps | 49.0 ps | the same |
-| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% VDD in sign-off's analysis (reason 'tool:'); VSS passes (1.146%); `make top-drop` VDD 0.708%, VSS 0.723% | 1.391% VDD in sign-off's analysis (reason 'tool:'); VSS passes (1.146%); `make top-drop` not ended when this was written | the same |
+| top static drop | at most 1.2% (8.4 mV at 0.7 V) | 1.391% VDD in sign-off's analysis (reason 'tool:'); VSS passes (1.146%); `make top-drop` VDD 0.708%, VSS 0.723% | 1.391% VDD in sign-off's analysis (reason 'tool:'); VSS passes (1.146%); `make top-drop` VDD 0.708%, VSS 0.723% | the same |
 | top die and channels | at most 71,594 um2, 12 um | 71,593.6 um2, 11.88 um | the base's, by its floorplan | demb-base-29 (`check-levels`) |
 | top registers against each band's port-register mean (R6), worst offset at SS and FF | within 20 ps | band 0 -3.1 and -8.0 ps, band 1 -1.7 and -0.4 ps, band 2 +8.5 and +2.6 ps, band 3 -0.5 and -10.5 ps | band 0 +7.0 and -0.5 ps, band 1 -8.6 and -7.0 ps, band 2 +0.6 and -3.9 ps, band 3 +9.3 and -5.0 ps | demb-base-29, demb-profile-12 (`6_final_clock.rpt`) |
 | flat timing, func and shift, SS and FF | 0 ps | func setup +3.1 ps (SS), hold +35.3 ps (SS) and +4.8 ps (FF); shift hold +16.0 ps (FF) | func setup +6.8 ps (SS), hold +31.9 ps (SS) and +4.1 ps (FF); shift hold +15.2 ps (FF) | `make flat-timing` in port-leaves-1 |
-| idle cell power against full load | under 15% | band 2.4%, top with its bands 3.3% | not ended when this was written | `make idle-power` in port-leaves-1 |
+| idle cell power against full load | under 15% | band 2.4%, top with its bands 3.3% | band 3.0%, top with its bands 3.7% | `make idle-power` in port-leaves-1 |
 | bench coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off runs above |
 | mutants caught, all and control | 26 of 30, 14 of 20 | band 29 of 30, 20 of 20; top 28 of 30, 19 of 20 | band 29 of 30, 20 of 20; top 28 of 30, 19 of 20 | sign-off runs above |
 | feature-off proof, base against profile with entries tied | passes | passes by k-induction at SEGMENTS = 16; the untied-entry fault fails | | `make proof`, `formal/run_fault.sh` |
@@ -125,7 +125,7 @@ demb-base-17, the top's drop analysis in demb-ir-analysis, the profile band's EC
 | the band's `out_valid` budget against the stitcher's root gate | demb-base-29: +12.0 ps at SS at the gate's enable from `u_band2/out_valid`, which band-base-25 sends 409 ps after its mean; the budget allows 502 ps | the gate is clocked about 250 ps before the top's registers, and the band's 360 ps output budget assumes a register capture; the budget notes state the gap, and a budget of its own for `out_valid` needs a new band layout |
 | thin hold at the tops | +4.8 ps (demb-base-29) and +4.1 ps (demb-profile-12) at FF in sign-off and in flat timing, both at the scan input of `u_cfg_stage3/band_addr[4]` | the top ECO's buffer beside that register's clock pin clocks it later; the stage repairs hold to 15 ps with placement estimates for the new clock net, and the routed margin came out at 4.8 ps |
 | metal-only ECO keeps the routing layers of untouched nets | no: the first band case moved vias of 3 untouched nets on V4 and V5 | the installed router rips up nearby nets while it repairs a violation, with their wires marked FIXED too (the same 3 changes and 78 rerouted nets), so the cases' frozen tables keep only the base layers, ports, pins, pin order and outline (`runs/demb-base-20.rst`); no per-net keep could be built (see Spare cells and metal-only ECO) |
-| time of a release run | port-leaves-1: the base 4 h 47 min (00:18 to 05:05 UTC), the profile had not ended when this was written (aim about 4 h 30 min); both bands were final by 02:12 and both tops by 03:23, and the rest is the two sign-off phases, one after the other, the own idle-power check with its fault case taking about 70 minutes of the base's beside two recording runs | each hold ECO round that stops on a pin without an access point (DRT-1231) starts a new router session and runs the router's first passes again: band-base-24 stopped on `u_limiter.g_lane[0].a_e6[5]` SI and then `a_e4[11]` SI, band-profile-10 on `u_table.loaded[330]` SE; the cause of the stops was not found |
+| time of a release run | port-leaves-1: the base 4 h 47 min (00:18 to 05:05 UTC), the profile 6 h 25 min (to 06:43 UTC; aim about 4 h 30 min); both bands were final by 02:12 and both tops by 03:23, and the rest is the two sign-off phases, one after the other, the own idle-power check with its fault case taking about 70 minutes of the base's beside two recording runs | each hold ECO round that stops on a pin without an access point (DRT-1231) starts a new router session and runs the router's first passes again: band-base-24 stopped on `u_limiter.g_lane[0].a_e6[5]` SI and then `a_e4[11]` SI, band-profile-10 on `u_table.loaded[330]` SE; the cause of the stops was not found |
 | full-load standard-cell power (`cell_power_mw`), at least 10% below release 1.1 | band base 19.331 mW (-8.9%; bound 19.09), band profile 19.499 mW (-8.6%; bound 19.20); top base 4.159 mW (-12.2%; bound 4.26, met) and top profile 4.059 mW (-18.1%; bound 4.45, met), demb-base-29 and demb-profile-12 | three attempts (`runs/power-3.rst`: clock gating of the band's table flags and the top's configuration stages, power recovery, port budgets by corner; `runs/power-4.rst`: the tree builder's delay chains from BUFx4, the scan chains ordered again by clock arrival; realign-1: the band's clock leaves of up to 30 sinks within 40 um and its tree buffers at most 100 um apart). What the bands keep is logic (8.29 mW), the clock pins of 3,093 SDFHx1 clocked every cycle (5.61 mW) and the placement repair's buffers on high-fanout nets (1.72 mW, all of band-base-21). The bands' goal stands in `signoff/pending` with its best figure |
 | surviving mutants | top 2 of 30 and 1 of 20 at both revisions, band 1 of 30 (demb-base-29, demb-profile-12, band-base-25) | `band_ctrl.sv:157` (a gate enable term, visible only in power; the bench may not reach inside the design), `band_limiter.sv:35` (no input reaches it, checked over all low product bits), `demb_regs.sv:105` (`~captured` in the replay start) is equivalent under the register port's handshake and the resets as specified: `formal/run_replay.sh` proves by k-induction that a pending replay never meets a captured access with the core out of reset, a miter of the RTL and the mutant keeps every output equal, and the proof fails once the hold rule is dropped (`formal/replay.rst`, run by `make proof` and in CI). Sign-off's own proof starts from zeros with free inputs and so still counts it as a survivor. `demb_regs.sv:108` is caught since the bench runs clk_cfg at other phases and frequencies. `band_table.sv:87`: by sign-off's description, pin B of the flags' clear mux, which carries the constant zero of `loaded <= '0`, stuck at 0 in bit 470; that leaves the logic as it was, so no bench can catch it (the bench is locked as released in 1.1). The profile top's survivor of realign-1, a moved reset write of one `live_profile` entry, is caught since the bench's profile test (2428c64) sends a frame after a core reset with every entry set low |
 
@@ -141,9 +141,9 @@ failing on a bad input:
 | four-state simulation, no unknown control output after reset | `scripts/xcheck.sh` | `make xcheck-fault` | pass at both revisions |
 | flat timing across the hierarchy, SS and FF, func and shift | `scripts/flat_timing.sh` | `make flat-timing-fault` | pass at both revisions, func and shift at SS and FF: worst setup +3.1 ps (base) and +6.8 ps (profile), both func at SS, worst hold +4.8 ps (base) and +4.1 ps (profile), both func at FF |
 | utilization, channels, SLVT share, pin sides | `scripts/check_levels.py` | `make check-levels-fault` | pass at both revisions, with the fault target |
-| idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | pass: base band 2.4%, top with its bands 3.3%; the profile's had not ended when this was written |
+| idle cell power against full load, the top with its four bands | `scripts/idle_power.sh` | `make idle-power-fault` | pass: base band 2.4%, top with its bands 3.3%; profile band 3.0%, top with its bands 3.7% |
 | the band's power carried into the top's drop analysis | `scripts/check_band_power.py` | fails while `macro_mw.demb_band` is missing | pass (44.0 mW given; 40.89 mW base and 41.06 mW profile measured) |
-| the top's drop, each net: each band's current at its via arrays, the top's own cells at full load (typical corner, the activity of the top's sign-off run) and the six edge SRAMs at 1.5 mW each | `scripts/top_drop.py`, run after the top's sign-off run | `make top-drop-fault` | base: VDD 0.708% (4.955 mV), VSS 0.723% (5.064 mV), top cells 3.297 mW; the profile's had not ended when this was written; the single attach fails at 1.391% |
+| the top's drop, each net: each band's current at its via arrays, the top's own cells at full load (typical corner, the activity of the top's sign-off run) and the six edge SRAMs at 1.5 mW each | `scripts/top_drop.py`, run after the top's sign-off run | `make top-drop-fault` | base: VDD 0.708% (4.955 mV), VSS 0.723% (5.064 mV), top cells 3.297 mW; profile VDD 0.708% (4.956 mV), VSS 0.723% (5.063 mV), top cells 3.384 mW; the single attach fails at 1.391% |
 | outline | `scripts/outline.py` | fails on an unrouted database | pass |
 | hand-off SDC read back against the project's | `flow/handoff_sdc.tcl` | `make handoff-sdc-fault` | pass |
 | slew at every pin of the top, the bands' pins included (no limit in a band's view) | `scripts/pin_slew.tcl` | `make pin-slew-fault` | pass at both revisions: no pin over 320 ps at SS or FF; worst band pin 179.3 ps (base, `u_band1/scan_en`) and 211.2 ps (profile, `u_band1/scan_en`). In realign-1 it failed on the edge SRAMs' tied spare bits (up to 1,825.5 ps), which the top ECO gives a tie cell per SRAM |
